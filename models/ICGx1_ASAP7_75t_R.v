@@ -1,0 +1,19 @@
+// Behavioral model of the kit's integrated clock gate
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    // Transparent while the clock is low
+    always @(*) begin
+        if (!CLK)
+            enable_latched = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

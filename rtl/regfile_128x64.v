@@ -1,0 +1,25 @@
+// Dual-port 128x64 register file wrapper
+module regfile_128x64 (
+    input  wire        clk,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data
+);
+
+    // Full-word writes only at eight lanes per word
+    fakeregfile_128x64 u_macro (
+        .wclk      (clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_address),
+        .wdata_in  (write_data),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_address),
+        .rdata_out (read_data)
+    );
+
+endmodule
