@@ -1,0 +1,223 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. The changes that followed were
+reviewed again in the same way. Each fault below is given with its failing
+case, its severity, the fix or the reason for none, and the test or run that
+covers it. A status of planned means that the test or run has not yet passed
+on the committed design.
+
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - 1
+     - With the largest value's leading one at bit 54, a significand of
+       1.995, 2 - 2^-52 or DBL_MAX recodes with d0 = 128, which wraps to
+       -128. A job of one element with every A value at 1.995 and every B
+       value at 1.0 returns -128.32 instead of 127.68.
+     - high
+     - The largest value's leading one sits at bit 53, so X stays below
+       2^54 and always recodes.
+     - model tests test_review_finding_1_digit_overflow_rejected,
+       test_two_minus_ulp_every_lane and test_dbl_max_every_lane, bench run
+       special
+     - planned
+   * - 2
+     - With res_ready registered, a result that is taken when ready rises is
+       offered again in the next cycle and taken twice, and a result is lost
+       when ready falls.
+     - high
+     - A two-entry skid buffer beside the north pins is the only register on
+       the live res_ready, and the combiner sends to it by credit. The
+       latency plan becomes 15 cycles.
+     - bench run backpressure
+     - planned
+   * - 3
+     - During a core reset the register port acknowledges JOB and START
+       writes, and a kept start relaunches the aborted job. A cfg reset in
+       mid-job changes R, C and P under the running issue unit.
+     - high
+     - The core copies the job registers when it takes a start, the start is
+       a request that the core acknowledges, JOB and START wait while the
+       core is in reset, and the status synchronizers have no reset. Cases
+       2, 3 and 6 of the second review refine this.
+     - bench runs reset_core and reset_cfg
+     - planned
+   * - 4
+     - A pass sum reaches almost 2^115, so a deep job leaves the 120-bit
+       range. 21 passes of 1.75 + 1.75i against 1.75 - 1.75i wrap in
+       revision A.
+     - medium
+     - None in revision A, where the wrap is the defined behaviour and the
+       specification gives the depth that is always safe. Lower pair weights
+       would halve the exact merge shift from 48 to 24 bits and make the
+       revision B guard unreachable.
+     - model test test_deep_job_smallest_overflowing_depth, bench run deep
+     - planned
+   * - 5
+     - A guard on the running sum's upper bits never fires, because a pass
+       sum stays below 2^115. Sums pass 2^117 only at the merge adder, for
+       example after 8 passes of 1.5 + 1.5i.
+     - medium
+     - The guard sits at the merge adder's upper bits with its flags piped to
+       rounding, and revision A reserves room and slack there.
+     - revision B bench run deep, returning NaN and setting STATUS.overflow
+     - planned
+   * - 6
+     - An infinity in pass 0 of a two-pass job is forgotten at the merge and
+       a finite result returned. An all-zero vector in a later pass moves the
+       stored scale and flushes the earlier sum to zero.
+     - medium
+     - Bit 255 of the partial-sum word is a sticky special flag ORed at every
+       merge, and a zero pass never changes the stored sum or scale.
+     - model tests test_special_in_any_pass and
+       test_zero_vector_in_later_pass_keeps_sum, bench run special
+     - planned
+   * - 7
+     - R = 128 and C = 1 with rows held sends 64 beats for every element and
+       runs at 64 cycles an element.
+     - medium
+     - JOB.hold_columns holds the columns instead. The tile keeps 56 cycles
+       whenever each held vector serves at least two elements.
+     - bench runs columns and workload
+     - planned
+   * - 8
+     - At K_LANES = 6 a slot needs 77 words, and two slots need 154 of the
+       128. K_LANES = 5 and 7 need 182 and 140.
+     - low
+     - 8 lanes fit, and 4 fit with two chunks in a word. Any other value
+       needs a new macro plan before freeze.
+     - first synthesis count of each level
+     - planned
+   * - 9
+     - A period of 0.9375 ns is 1.0667 GHz, slower than the 1.067 GHz
+       target.
+     - low
+     - clk_core is constrained at 0.937 ns.
+     - sdc check of every level
+     - planned
+   * - 10
+     - Two upright register files stacked at the engine's inner edge cover
+       67.2 of its 78 um and block M1 to M4, which leaves 10.8 um (225 M4
+       tracks) for about 354 port nets.
+     - high
+     - The files stand in one row along the engine's north or south edge,
+       away from the ports, each pin edge facing an 8 um gap to the lanes.
+     - engine global route and floorplan check
+     - planned
+   * - 11
+     - The fakeram Liberty charges 1.345 pJ an edge, 2.9 to 5.9 mW a macro
+       at 1.067 GHz, on top of the 3 or 2 mW that power.macro_mw adds.
+     - medium
+     - The flow's run-time copy of each macro view drops the placeholder
+       energy, and the drop split is checked again from the first measured
+       current.
+     - signoff power and ir at each level
+     - planned
+   * - 12
+     - The link alone needs 2,176 flops, 2,176 port buffers and about 1,088
+       repeaters, and the slicers about 4,800 cells, so the top lands near
+       16,000 cells against the estimate of 13,000.
+     - low
+     - The plan carries about 16,000 and follows the first synthesis.
+     - first synthesis count of each level
+     - planned
+   * - 13
+     - Read as a share of 60% of the period for the partitions, the boundary
+       split leaves the engine-to-combiner wire about 117 ps.
+     - low
+     - Each partition keeps 20% of the period for its side and the top wire
+       gets the rest, 491 ps after uncertainty and derate.
+     - flat timing of the engine-to-combiner paths
+     - planned
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - 1
+     - A zero partial sum keeps a large scale. With P = 2, pass 0 sums to
+       zero at a scale of 2^894, 1000 bits above that of pass 1, which is
+       -1.0 times 1.0. The result is -2^894 instead of -1.0.
+     - high
+     - A stored zero sum takes the incoming sum and scale unshifted, and an
+       incoming zero pass never changes the stored sum.
+     - model tests test_review_case_1_zero_pass_then_minus_one and
+       test_merge_zero_rules, bench run special
+     - planned
+   * - 2
+     - After a core reset at beat 11 of 32, the source, which was not reset,
+       still offers beat 11, and the tile takes it as data of the next job.
+     - high
+     - op_ready stays 0 until the core takes a start and then accepts exactly
+       that job's beats. The source must discard an aborted job's beats.
+     - bench run reset_core
+     - planned
+   * - 3
+     - A START acknowledged while the core is in reset is lost, and a 1 ns
+       core reset can pass unseen by clk_cfg.
+     - high
+     - The START write is acknowledged only after the core has taken it, and
+       waits across a core reset. core_in_reset comes from a reset
+       synchronizer on clk_cfg driven by rst_core_n, and the core takes no
+       start until clk_cfg has seen its reset.
+     - bench run reset_core
+     - planned
+   * - 4
+     - The result credit rule is one entry short, and a long res_ready stall
+       loses a result.
+     - high
+     - An element starts only when fewer than 6 results are outstanding, so
+       its own entry is reserved.
+     - bench run stall
+     - planned
+   * - 5
+     - The alignment rule contradicts itself for a vector of subnormal
+       values.
+     - medium
+     - The shared exponent follows the true leading one down to 2^-1074, and
+       the slicers shift left as well as right.
+     - model tests test_review_case_5_subnormal_row_large_column and
+       test_all_subnormal_vector_normalized, bench run special
+     - planned
+   * - 6
+     - A cfg reset can make the core start a job with the default register
+       values.
+     - medium
+     - A START copies JOB into a snapshot without reset that stays stable
+       until the handshake ends. After a cfg reset no START is accepted until
+       the core's acknowledge is seen low, and a start taken in that window
+       runs with the values written.
+     - bench run reset_cfg
+     - planned
+
+Finding 4 leaves the wrap in revision A. A pass sum is a multiple of 2^48
+below 2^115, so no job of 16 passes or fewer can leave the range, and the
+smallest depth that can is 17 passes of (2 - 2^-52)(1 + i) against
+(2 - 2^-52)(1 - i).
+
+The revision B run of finding 5 comes with the ECO and its own sign-off
+configuration.
