@@ -1,0 +1,25 @@
+include = "signoff/zgemm_engine.limits.toml"
+design = "designs/zgemm_engine.json"
+
+[files]
+synth = "build/flow/zgemm_engine/1_synth.v"
+odb = "build/flow/zgemm_engine/6_final.odb"
+gds = "build/flow/zgemm_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zgemm_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zgemm_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement by the flow's scan script"
