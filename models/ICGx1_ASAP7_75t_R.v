@@ -9,10 +9,12 @@ module ICGx1_ASAP7_75t_R (
     reg enable_latched;
 
     // Transparent while the clock is low
+    /* verilator lint_off LATCH */
     always @(*) begin
         if (!CLK)
             enable_latched = ENA | SE;
     end
+    /* verilator lint_on LATCH */
 
     assign GCLK = CLK & enable_latched;
 
