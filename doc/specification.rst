@@ -177,8 +177,9 @@ element of depth 64 completes every 56 cycles, which at 0.937 ns is about
 19 million elements a second for each tile. This holds when every held vector
 serves at least two elements. With rows held, a row of C elements needs
 32·(1 + C) beats of stream against 56·C engine cycles, which fits for C of 2
-or more. With C = 1 the stream would need 64 cycles for each element, so such
-jobs should hold the columns instead.
+or more. With C = 1 every element needs two new vectors. Both slicers then
+read staging at once, which leaves the stream 6 beats in every 7 cycles, so
+such a job takes about 76 cycles an element. Hold the columns instead.
 
 The stream runs faster than the engines (32 beats against 56 cycles a
 vector). Staging has four vector slots, so the stream can run ahead and hide

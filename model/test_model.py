@@ -612,8 +612,8 @@ class TimingTest(unittest.TestCase):
 
     def test_steady_cycles_per_element(self):
         cases = ((model.Job(2, 8, 1), 56), (model.Job(8, 1, 1, True), 56),
-                 (model.Job(8, 1, 1), 64), (model.Job(1, 8, 1, True), 64),
-                 (model.Job(8, 16, 2), 56), (model.Job(1, 1, 16), 64), (model.Job(4, 2, 3, True), 56))
+                 (model.Job(8, 1, 1), 76), (model.Job(1, 8, 1, True), 76),
+                 (model.Job(8, 16, 2), 56), (model.Job(1, 1, 16), 76), (model.Job(4, 2, 3, True), 56))
         for job, expected in cases:
             self.assertEqual(model.steady_cycles_per_element(job), expected)
             results = model.planned_result_cycles(job)
@@ -625,11 +625,14 @@ class TimingTest(unittest.TestCase):
                                  + (job.passes - 1) * expected)
 
     def test_cycle_bound_first_result(self):
-        # start 4, two vectors 64, input 3, slicing 56 + 8, element 55, latency 16, end 16
+        # start 4, two vectors 2 x 38 on shared banks, input 3, slicing 56 + 15, element 55,
+        # latency 16, end 16
         job = model.Job(1, 1, 1)
-        self.assertEqual(model.planned_result_cycles(job), [206])
-        self.assertEqual(model.cycle_bound(job), 222)
-        self.assertEqual(model.cycle_bound(model.Job(2, 8, 1)), 222 + 15 * 56)
+        self.assertEqual(model.planned_result_cycles(job), [225])
+        self.assertEqual(model.cycle_bound(job), 241)
+
+        # two vectors at full rate when the held vector serves several elements
+        self.assertEqual(model.cycle_bound(model.Job(2, 8, 1)), 229 + 15 * 56)
 
     def test_cycle_bound_catches_slow_design(self):
         # a design that uses none of the fill allowances but needs 2 cycles more an element

@@ -452,8 +452,14 @@ START_ALLOWANCE = 4
 # port register, skid buffer and staging write
 INPUT_ALLOWANCE = 3
 
-# staging read, slicer and engine write registers, and the done flag
-SLICE_ALLOWANCE = 8
+# slicer frame alignment (up to 7 cycles), staging read, slicer and engine write
+# registers, and the done flag
+SLICE_ALLOWANCE = 15
+
+# While both slicers read staging, each bank's free cycles let the stream write only
+# 6 beats in every 7 cycles, which binds when every element needs two new vectors.
+SHARED_BANK_BEATS = 6
+SHARED_BANK_CYCLES = 7
 
 # A slicer may rewrite a plane slot one chunk behind the element still reading it, and
 # no closer, because the last step of every chunk still reads column plane 0.
@@ -465,8 +471,14 @@ ELEMENT_LATENCY = 16
 END_ALLOWANCE = 16
 
 
+def vector_stream_cycles(job):
+    if job.streamed >= 2:
+        return BEATS_PER_VECTOR
+    return -(-BEATS_PER_VECTOR * SHARED_BANK_CYCLES // SHARED_BANK_BEATS)
+
+
 def steady_cycles_per_element(job):
-    return PASS_CYCLES if job.streamed >= 2 else 2 * BEATS_PER_VECTOR
+    return PASS_CYCLES if job.streamed >= 2 else 2 * vector_stream_cycles(job)
 
 
 def stream_plan(job):
@@ -514,7 +526,7 @@ def planned_issue_cycles(job):
         first_beat = beat_end[-1] if beat_end else START_ALLOWANCE
         if v >= STAGING_SLOTS:
             first_beat = max(first_beat, slice_start[v - STAGING_SLOTS] + PASS_CYCLES)
-        beat_end.append(first_beat + BEATS_PER_VECTOR)
+        beat_end.append(first_beat + vector_stream_cycles(job))
 
         # slice in stream order on the free slicer into a free plane slot
         start = beat_end[v] + INPUT_ALLOWANCE
