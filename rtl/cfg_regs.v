@@ -1,0 +1,137 @@
+// Register file
+module cfg_regs (
+    input  wire        clk_cfg,
+    input  wire        rst_n,
+    input  wire        rst_core_n,
+    input  wire        test_mode,
+    input  wire        cfg_req,
+    input  wire        cfg_write,
+    input  wire [7:0]  cfg_addr,
+    // No register holds write data above bit 24
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [31:0] cfg_wdata,
+    // verilator lint_on UNUSEDSIGNAL
+    output reg         cfg_ack,
+    output reg  [31:0] cfg_rdata,
+    output reg         start_req,
+    output reg  [24:0] start_job,
+    output reg         core_reset_seen,
+    input  wire        start_ack,
+    input  wire        busy,
+    input  wire        refused
+);
+
+    // Every flop here belongs to clk_cfg. start_ack, busy and refused come
+    // from clk_core flops.
+
+    wire        core_out_of_reset;
+    wire        core_in_reset;
+    wire        start_ack_seen;
+    wire        busy_seen;
+    wire        refused_seen;
+    wire        access;
+    wire        job_selected;
+    wire        start_selected;
+    wire        start_write;
+    wire        held_in_reset;
+    wire        start_waiting;
+    wire        ack_next;
+    wire        start_arm;
+    wire        start_done;
+
+    reg  [24:0] job;
+    reg         start_armed;
+    reg  [31:0] read_value;
+
+    // Stretch even a short core reset to two clk_cfg edges
+    reset_sync u_core_reset_sync (
+        .clk         (clk_cfg),
+        .reset_n_in  (rst_core_n),
+        .test_mode   (test_mode),
+        .reset_n_out (core_out_of_reset)
+    );
+
+    assign core_in_reset = !core_out_of_reset;
+
+    // Synchronize the core's handshake and status
+    synchronizer u_start_ack_sync (
+        .clk      (clk_cfg),
+        .data_in  (start_ack),
+        .data_out (start_ack_seen)
+    );
+
+    synchronizer u_busy_sync (
+        .clk      (clk_cfg),
+        .data_in  (busy),
+        .data_out (busy_seen)
+    );
+
+    synchronizer u_refused_sync (
+        .clk      (clk_cfg),
+        .data_in  (refused),
+        .data_out (refused_seen)
+    );
+
+    // Register the reset flag that the core waits for
+    always @(posedge clk_cfg) begin
+        core_reset_seen <= core_in_reset;
+    end
+
+    // Decode the access
+    assign access = cfg_req & !cfg_ack;
+    assign job_selected = cfg_addr == 8'h00;
+    assign start_selected = cfg_addr == 8'h01;
+    assign start_write = start_selected & cfg_write & cfg_wdata[0];
+
+    // Hold JOB and START while the core is in reset, and a start until the
+    // core has taken it
+    assign held_in_reset = (job_selected | start_selected) & core_in_reset;
+    assign start_waiting = start_write & !(start_req & start_ack_seen);
+    assign ack_next = access & !held_in_reset & !start_waiting;
+    assign start_done = ack_next & start_write;
+
+    // Arm a start only after the core has dropped the last acknowledge
+    assign start_arm = rst_n & access & start_write & !core_in_reset & !start_armed & !start_ack_seen;
+
+    // Copy the job into the snapshot a cycle ahead of the request
+    always @(posedge clk_cfg) begin
+        if (start_arm)
+            start_job <= job;
+    end
+
+    // Acknowledge, write and request
+    always @(posedge clk_cfg) begin
+        if (!rst_n) begin
+            cfg_ack <= 1'b0;
+            job <= 25'd0;
+            start_armed <= 1'b0;
+            start_req <= 1'b0;
+        end else begin
+            cfg_ack <= ack_next;
+
+            if (ack_next && job_selected && cfg_write)
+                job <= cfg_wdata[24:0];
+
+            if (start_arm)
+                start_armed <= 1'b1;
+            else if (start_done)
+                start_armed <= 1'b0;
+
+            start_req <= start_armed & !start_done;
+        end
+    end
+
+    // Read back; bit 3 of STATUS is reserved for the overflow flag
+    always @(*) begin
+        case (cfg_addr)
+            8'h00: read_value = {7'd0, job};
+            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_in_reset, busy_seen};
+            default: read_value = 32'd0;
+        endcase
+    end
+
+    always @(posedge clk_cfg) begin
+        cfg_rdata <= (ack_next & !cfg_write) ? read_value : 32'd0;
+    end
+
+endmodule

@@ -1,0 +1,30 @@
+include = "signoff/zgemm_tile.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/zgemm_tile/1_synth.v"
+odb = "build/flow/zgemm_tile/6_final.odb"
+gds = "build/flow/zgemm_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zgemm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zgemm_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement by the flow's scan script"
