@@ -1,0 +1,25 @@
+include = "signoff/zgemm_combiner.limits.toml"
+design = "designs/zgemm_combiner.json"
+
+[files]
+synth = "build/flow/zgemm_combiner/1_synth.v"
+odb = "build/flow/zgemm_combiner/6_final.odb"
+gds = "build/flow/zgemm_combiner/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zgemm_combiner.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zgemm_combiner.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement by the flow's scan script"
