@@ -1,0 +1,1129 @@
+// ZGEMM tile testbench
+
+`timescale 1ns/1ps
+
+module zgemm_tile_tb;
+
+  // Sizes
+  localparam int LINK_WIDTH = 544;
+  localparam int SCAN_WIDTH = 27;
+  localparam int VECTOR_BEATS = 32;
+  localparam int MAX_JOBS = 16;
+  localparam int MAX_BEATS = 20000;
+  localparam int MAX_RESULTS = 4096;
+  localparam int JOB_WORDS = 1 + 4 * MAX_JOBS;
+
+  // Register map
+  localparam logic [7:0] ADDR_JOB = 8'h00;
+  localparam logic [7:0] ADDR_START = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_SPARE = 8'h5a;
+  localparam logic [31:0] JOB_FIELDS = 32'h01ff_ffff;
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_CORE_IN_RESET = 1;
+  localparam int STATUS_REFUSED = 2;
+  localparam int STATUS_OVERFLOW = 3;
+
+  // Bench timing
+  localparam real CORE_PHASE = 0.25;
+  localparam real CORE_DRIVE = 0.2;
+  localparam real CFG_PHASE = 1.313;
+  localparam real CFG_HALF_PERIOD = 2.5;
+  localparam real CFG_DRIVE = 1.0;
+  localparam real SHORT_RESET = 1.0;
+  localparam int CFG_TIMEOUT = 64;
+  localparam int START_TIMEOUT = 400;
+  localparam int RESET_ACCESS_LIMIT = 8;
+  localparam int STATUS_POLLS = 12;
+  localparam int STALL_CYCLES = 1500;
+  localparam int DRAIN_CYCLES = 48;
+  localparam int RESULT_CREDITS = 6;
+  localparam int IDLE_CYCLES = 64;
+  localparam int ABORT_BEAT = 2 * VECTOR_BEATS + 11;
+  localparam int STEADY_FROM = 4;
+  localparam int MAX_ERRORS = 20;
+  localparam int MAX_MISMATCHES = 5;
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+
+  // Tile ports
+  logic clk_core;
+  logic clk_cfg;
+  logic rst_core_n;
+  logic rst_cfg_n;
+  logic op_valid;
+  logic [255:0] op_data;
+  wire op_ready;
+  wire res_valid;
+  wire [127:0] res_data;
+  logic res_ready;
+  logic [LINK_WIDTH-1:0] link_w_in;
+  wire [LINK_WIDTH-1:0] link_e_out;
+  logic [LINK_WIDTH-1:0] link_e_in;
+  wire [LINK_WIDTH-1:0] link_w_out;
+  logic cfg_req;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_WIDTH-1:0] scan_in;
+  wire [SCAN_WIDTH-1:0] scan_out;
+
+  zgemm_tile dut (
+    .clk_core(clk_core),
+    .clk_cfg(clk_cfg),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .op_valid(op_valid),
+    .op_data(op_data),
+    .op_ready(op_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .link_w_in(link_w_in),
+    .link_e_out(link_e_out),
+    .link_e_in(link_e_in),
+    .link_w_out(link_w_out),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case files
+  string test_name;
+  string case_dir;
+  logic [31:0] job_file [0:JOB_WORDS];
+  logic [31:0] job_file_probe [0:JOB_WORDS];
+  logic [255:0] beat_mem [0:MAX_BEATS];
+  logic [255:0] beat_probe [0:MAX_BEATS];
+  logic [127:0] result_mem [0:MAX_RESULTS];
+  logic [127:0] result_probe [0:MAX_RESULTS];
+  int job_count;
+  logic [31:0] job_word [MAX_JOBS];
+  int beat_count [MAX_JOBS];
+  int beat_base [MAX_JOBS];
+  int result_count [MAX_JOBS];
+  int result_base [MAX_JOBS];
+  longint cycle_bound [MAX_JOBS];
+  int beats_total;
+  int results_total;
+
+  // Clocks and random numbers
+  real core_period;
+  real core_high;
+  real core_low;
+  longint seed;
+  longint unsigned random_state;
+
+  // Progress and errors
+  bit bench_over;
+  int error_count;
+  int mismatch_count;
+  string step;
+  longint core_cycle;
+  int results_checked;
+  int beats_accepted;
+  int cfg_transfers;
+  int jobs_run;
+  real job_interval [MAX_JOBS];
+
+  // Operand source
+  bit stream_open;
+  int stream_gaps;
+  int stream_base;
+  int stream_index;
+  int stream_limit;
+  longint first_beat_cycle;
+  longint last_beat_cycle;
+
+  // Result sink
+  ready_mode_t ready_mode;
+  bit expect_open;
+  int expect_job;
+  int expect_base;
+  int expect_index;
+  int expect_limit;
+  bit result_seen;
+  longint result_cycle [MAX_RESULTS];
+  bit hold_armed;
+  logic [127:0] held_data;
+
+  // Link history
+  logic [LINK_WIDTH-1:0] west_history [3];
+  logic [LINK_WIDTH-1:0] east_history [3];
+
+  // Reset tracking
+  int core_reset_falls;
+  int core_falls_at_core_edge;
+  bit [1:0] core_low_edges;
+  realtime core_rise_time;
+  realtime cfg_rise_time;
+  realtime cfg_edge_time [2];
+  bit core_sync_reset;
+  bit cfg_sync_reset;
+  bit cfg_ack_before;
+  bit fill_unused_job_bits;
+
+  // Register port requests
+  longint ack_core_cycle;
+  realtime ack_time;
+  bit start_waiting;
+  bit start_acknowledged;
+  logic [31:0] start_read_data;
+
+  // Finish and errors
+  function automatic void finish_bench();
+    if (bench_over) return;
+    bench_over = 1;
+    $display("run %s: %0d jobs, %0d beats, %0d results checked, %0d register transfers, %0d core cycles, %0t",
+             test_name, jobs_run, beats_accepted, results_checked, cfg_transfers, core_cycle, $realtime);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void error(string message);
+    if (bench_over) return;
+    error_count++;
+    $display("ERROR at %0t (%s): %s", $realtime, step, message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", error_count);
+      finish_bench();
+    end
+  endfunction
+
+  function automatic void fail_now(string message);
+    if (bench_over) return;
+    error_count++;
+    $display("ERROR at %0t (%s): %s", $realtime, step, message);
+    finish_bench();
+  endfunction
+
+  function automatic string choose(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
+  // Random numbers
+  function automatic logic [63:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic logic [LINK_WIDTH-1:0] random_link();
+    logic [575:0] value;
+    for (int i = 0; i < 9; i++) value[64*i +: 64] = next_random();
+    return value[LINK_WIDTH-1:0];
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] value;
+    for (int i = 0; i < 4; i++) value[64*i +: 64] = next_random();
+    return value;
+  endfunction
+
+  // Job fields
+  function automatic int job_rows(logic [31:0] word);
+    return int'(word[7:0]) + 1;
+  endfunction
+
+  function automatic int job_columns(logic [31:0] word);
+    return int'(word[15:8]) + 1;
+  endfunction
+
+  function automatic int job_passes(logic [31:0] word);
+    return int'(word[23:16]) + 1;
+  endfunction
+
+  function automatic bit job_refused(logic [31:0] word);
+    return job_passes(word) > 1 && job_rows(word) * job_columns(word) > 128;
+  endfunction
+
+  function automatic int planned_beats(logic [31:0] word);
+    int held;
+    int streamed;
+    if (job_refused(word)) return 0;
+    held = word[24] ? job_columns(word) : job_rows(word);
+    streamed = word[24] ? job_rows(word) : job_columns(word);
+    return job_passes(word) * held * VECTOR_BEATS * (1 + streamed);
+  endfunction
+
+  function automatic string job_text(int job);
+    logic [31:0] word = job_word[job];
+    string order;
+    order = choose(word[24], "columns", "rows");
+    return $sformatf("%0dx%0dx%0d, %s held", job_rows(word), job_columns(word), job_passes(word), order);
+  endfunction
+
+  // Case loading
+  function automatic bit readable(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) return 0;
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  // Each file is read twice, over a fill of zeros and over a fill of ones, so a word that the file
+  // does not supply differs between the two copies. This finds short and long files without
+  // reserving any data value as a marker.
+  function automatic void load_case();
+    string prefix = {case_dir, "/", test_name};
+    string jobs_path = {prefix, ".jobs.hex"};
+    string beats_path = {prefix, ".beats.hex"};
+    string results_path = {prefix, ".results.hex"};
+    int beat_total;
+    int result_total;
+
+    // check the files exist
+    if (!readable(jobs_path)) fail_now($sformatf("cannot read %s", jobs_path));
+    if (!readable(beats_path)) fail_now($sformatf("cannot read %s", beats_path));
+    if (!readable(results_path)) fail_now($sformatf("cannot read %s", results_path));
+    if (bench_over) return;
+
+    // read the job list
+    for (int i = 0; i <= JOB_WORDS; i++) begin
+      job_file[i] = '0;
+      job_file_probe[i] = '1;
+    end
+    $readmemh(jobs_path, job_file);
+    $readmemh(jobs_path, job_file_probe);
+    if (job_file[0] !== job_file_probe[0]) begin
+      fail_now($sformatf("%s is empty", jobs_path));
+      return;
+    end
+    job_count = int'(job_file[0]);
+    if (job_count < 1 || job_count > MAX_JOBS) begin
+      fail_now($sformatf("%s lists %0d jobs, outside 1 to %0d", jobs_path, job_count, MAX_JOBS));
+      return;
+    end
+    for (int i = 1; i <= 4 * job_count; i++)
+      if (job_file[i] !== job_file_probe[i]) begin
+        fail_now($sformatf("%s ends at word %0d of %0d", jobs_path, i, 4 * job_count + 1));
+        return;
+      end
+    if (job_file[4 * job_count + 1] === job_file_probe[4 * job_count + 1]) begin
+      fail_now($sformatf("%s holds more words than its %0d jobs need", jobs_path, job_count));
+      return;
+    end
+
+    // check each job against the stream rules
+    beat_total = 0;
+    result_total = 0;
+    for (int job = 0; job < job_count; job++) begin
+      job_word[job] = job_file[1 + 4 * job];
+      beat_count[job] = int'(job_file[2 + 4 * job]);
+      result_count[job] = int'(job_file[3 + 4 * job]);
+      cycle_bound[job] = longint'(job_file[4 + 4 * job]);
+      beat_base[job] = beat_total;
+      result_base[job] = result_total;
+      if (job_word[job] & ~JOB_FIELDS)
+        fail_now($sformatf("job %0d: JOB word %h has bits outside its fields", job, job_word[job]));
+      if (beat_count[job] != planned_beats(job_word[job]))
+        fail_now($sformatf("job %0d (%s): %0d beats listed, the stream order gives %0d", job,
+                           job_text(job), beat_count[job], planned_beats(job_word[job])));
+      if (result_count[job] != (job_refused(job_word[job]) ? 0 : job_rows(job_word[job]) * job_columns(job_word[job])))
+        fail_now($sformatf("job %0d (%s): %0d results listed", job, job_text(job), result_count[job]));
+      if (result_count[job] > 0 && cycle_bound[job] <= 0)
+        fail_now($sformatf("job %0d: no cycle bound listed", job));
+      beat_total += beat_count[job];
+      result_total += result_count[job];
+    end
+    if (beat_total > MAX_BEATS || result_total > MAX_RESULTS)
+      fail_now($sformatf("case needs %0d beats and %0d results, over the bench's arrays", beat_total, result_total));
+    if (bench_over) return;
+    beats_total = beat_total;
+    results_total = result_total;
+
+    // read beats and results
+    for (int i = 0; i <= MAX_BEATS; i++) begin
+      beat_mem[i] = '0;
+      beat_probe[i] = '1;
+    end
+    $readmemh(beats_path, beat_mem);
+    $readmemh(beats_path, beat_probe);
+    for (int i = 0; i <= beat_total; i++)
+      if ((beat_mem[i] === beat_probe[i]) != (i < beat_total)) begin
+        fail_now($sformatf("%s holds %s than the %0d beats that the jobs need", beats_path,
+                           choose(i < beat_total, "fewer words", "more words"), beat_total));
+        return;
+      end
+    for (int i = 0; i <= MAX_RESULTS; i++) begin
+      result_mem[i] = '0;
+      result_probe[i] = '1;
+    end
+    $readmemh(results_path, result_mem);
+    $readmemh(results_path, result_probe);
+    for (int i = 0; i <= result_total; i++)
+      if ((result_mem[i] === result_probe[i]) != (i < result_total)) begin
+        fail_now($sformatf("%s holds %s than the %0d results that the jobs need", results_path,
+                           choose(i < result_total, "fewer words", "more words"), result_total));
+        return;
+      end
+  endfunction
+
+  // Clock generators
+  initial begin : core_clock
+    clk_core = 1'b0;
+    #(CORE_PHASE);
+
+    // round the high phase to whole picoseconds so that both phases add up to the period
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    core_low = core_period - core_high;
+    forever begin
+      clk_core = 1'b1;
+      #(core_high);
+      clk_core = 1'b0;
+      #(core_low);
+    end
+  end
+
+  initial begin : cfg_clock
+    clk_cfg = 1'b0;
+    #(CFG_PHASE);
+    forever begin
+      clk_cfg = 1'b1;
+      #(CFG_HALF_PERIOD);
+      clk_cfg = 1'b0;
+      #(CFG_HALF_PERIOD);
+    end
+  end
+
+  // Core domain checks
+  always @(negedge rst_core_n) core_reset_falls++;
+
+  function automatic void check_core_edge();
+    bit reset_between;
+    bit idle_required;
+    logic [127:0] expected;
+
+    reset_between = core_reset_falls != core_falls_at_core_edge || !rst_core_n;
+    core_falls_at_core_edge = core_reset_falls;
+    idle_required = core_low_edges == 2'b11;
+    core_low_edges = {core_low_edges[0], !rst_core_n};
+
+    // link stages
+    west_history[2] = west_history[1];
+    west_history[1] = west_history[0];
+    west_history[0] = link_w_in;
+    east_history[2] = east_history[1];
+    east_history[1] = east_history[0];
+    east_history[0] = link_e_in;
+    if (core_cycle > 4) begin
+      if (link_e_out !== west_history[2])
+        error($sformatf("link_e_out is not link_w_in of two cycles before (bits differing: %h)",
+                        link_e_out ^ west_history[2]));
+      if (link_w_out !== east_history[2])
+        error($sformatf("link_w_out is not link_e_in of two cycles before (bits differing: %h)",
+                        link_w_out ^ east_history[2]));
+    end
+
+    // outputs held by the core reset
+    if (idle_required && (op_ready !== 1'b0 || res_valid !== 1'b0))
+      error($sformatf("op_ready %b and res_valid %b while rst_core_n is low", op_ready, res_valid));
+
+    // operand port
+    if (rst_core_n) begin
+      if (op_ready === 1'b1 && (!stream_open || stream_index >= stream_limit))
+        error($sformatf("op_ready is high outside a job (beat %0d of %0d, job %s)", stream_index,
+                        stream_limit, choose(stream_open, "started", "not started")));
+      else if (op_ready === 1'b1 && op_valid) begin
+        if (stream_index == 0) first_beat_cycle = core_cycle;
+        stream_index++;
+        beats_accepted++;
+        last_beat_cycle = core_cycle;
+      end
+      else if (op_ready !== 1'b0 && op_ready !== 1'b1)
+        error("op_ready is unknown");
+    end
+
+    // result port
+    if (rst_core_n && res_valid !== 1'b0) begin
+      if (res_valid !== 1'b1)
+        error("res_valid is unknown");
+      else if (!expect_open || expect_index >= expect_limit)
+        error($sformatf("res_valid is high beyond the expected results (%0d of job %0d)", expect_index, expect_job));
+      else begin
+        result_seen = 1;
+        if (res_ready) begin
+          expected = result_mem[expect_base + expect_index];
+          if (res_data !== expected) begin
+            mismatch_count++;
+            if (mismatch_count <= MAX_MISMATCHES)
+              $display("MISMATCH job %0d element %0d: expected real %h imaginary %h, got real %h imaginary %h",
+                       expect_job, expect_index, expected[63:0], expected[127:64], res_data[63:0], res_data[127:64]);
+            error($sformatf("result %0d of job %0d differs from the model", expect_index, expect_job));
+          end
+          result_cycle[expect_index] = core_cycle;
+          expect_index++;
+          results_checked++;
+        end
+      end
+    end
+
+    // valid held until taken
+    if (hold_armed && !reset_between && (res_valid !== 1'b1 || res_data !== held_data))
+      error("a result offered on the port was withdrawn or changed before res_ready took it");
+    hold_armed = rst_core_n && res_valid === 1'b1 && !res_ready;
+    held_data = res_data;
+  endfunction
+
+  function automatic void drive_core_inputs();
+    link_w_in = random_link();
+    link_e_in = random_link();
+    op_valid = next_random() % 8 >= stream_gaps;
+    op_data = stream_index < stream_limit ? beat_mem[stream_base + stream_index] : random_beat();
+    case (ready_mode)
+      READY_HIGH: res_ready = 1'b1;
+      READY_LOW: res_ready = 1'b0;
+      // toggling, random and mostly low, 64 cycles each
+      default:
+        case ((core_cycle / 64) % 3)
+          0: res_ready = !res_ready;
+          1: res_ready = next_random() % 2 == 1;
+          default: res_ready = next_random() % 8 == 0;
+        endcase
+    endcase
+  endfunction
+
+  // Sample at the edge and drive just after it, so the tile never sees an input change on its edge.
+  initial begin : core_domain
+    forever begin
+      @(posedge clk_core);
+      core_cycle++;
+      check_core_edge();
+      #(CORE_DRIVE);
+      drive_core_inputs();
+    end
+  end
+
+  // Register port checks
+  always @(posedge rst_core_n) core_rise_time = $realtime;
+  always @(posedge rst_cfg_n) cfg_rise_time = $realtime;
+
+  // A reset synchronizer clocked by clk_cfg asserts at once and releases at the second clk_cfg edge
+  // after its input rises. The acknowledge seen at an edge was decided at the edge before, so the
+  // checks below use the synchronizer states kept from that edge.
+  function automatic void check_cfg_edge();
+    bit job_address;
+
+    job_address = cfg_addr == ADDR_JOB || cfg_addr == ADDR_START;
+    if (cfg_ack !== 1'b0) begin
+      if (cfg_ack !== 1'b1)
+        error("cfg_ack is unknown");
+      else begin
+        if (cfg_ack_before)
+          error("cfg_ack is high for two cycles in a row");
+        if (cfg_sync_reset)
+          error("cfg_ack is high while the register port is in reset");
+        if (!cfg_req && rst_cfg_n)
+          error("cfg_ack without cfg_req");
+        if (cfg_req && job_address && core_sync_reset)
+          error($sformatf("access to register %h acknowledged while the core was in reset", cfg_addr));
+        if (cfg_req && cfg_write && cfg_rdata !== '0)
+          error($sformatf("cfg_rdata is %h on a write acknowledge", cfg_rdata));
+        if (cfg_req && !cfg_write && cfg_addr == ADDR_STATUS && cfg_rdata[STATUS_CORE_IN_RESET] !== core_sync_reset)
+          error($sformatf("STATUS.core_in_reset reads %b, the core reset gives %b", cfg_rdata[STATUS_CORE_IN_RESET],
+                          core_sync_reset));
+        if (cfg_req && rst_cfg_n) cfg_transfers++;
+      end
+    end
+    cfg_ack_before = cfg_ack === 1'b1;
+
+    // synchronizer states at this edge
+    core_sync_reset = !rst_core_n || core_rise_time > cfg_edge_time[1];
+    cfg_sync_reset = !rst_cfg_n || cfg_rise_time > cfg_edge_time[1];
+    cfg_edge_time[1] = cfg_edge_time[0];
+    cfg_edge_time[0] = $realtime;
+  endfunction
+
+  initial begin : cfg_domain
+    forever begin
+      @(posedge clk_cfg);
+      check_cfg_edge();
+    end
+  end
+
+  // Register port driver
+  // The request is driven by the caller away from the clk_cfg edge. A reset of the register port
+  // abandons the request, so done stays 0.
+  task automatic cfg_transfer(input bit write, input logic [7:0] address, input logic [31:0] data,
+                              input int limit, output logic [31:0] read_data, output bit done);
+    int waited;
+    read_data = '0;
+    done = 0;
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = write ? data : next_random();
+    waited = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (!rst_cfg_n) return;
+      if (cfg_ack === 1'b1) break;
+      waited++;
+      if (waited > limit) begin
+        fail_now($sformatf("no cfg_ack after %0d clk_cfg cycles for a %s of register %h", limit,
+                           choose(write, "write", "read"), address));
+        return;
+      end
+    end
+    read_data = cfg_rdata;
+    done = 1;
+    ack_core_cycle = core_cycle;
+    ack_time = $realtime;
+    #(CFG_DRIVE);
+    if (!rst_cfg_n) return;
+    cfg_req = 1'b0;
+    cfg_write = next_random() % 2 == 1;
+    cfg_addr = next_random();
+    cfg_wdata = next_random();
+  endtask
+
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            input int limit, output logic [31:0] read_data);
+    bit done;
+    @(posedge clk_cfg);
+    #(CFG_DRIVE);
+    cfg_transfer(write, address, data, limit, read_data, done);
+    if (!done) fail_now($sformatf("access to register %h cut off by a register port reset", address));
+  endtask
+
+  task automatic cfg_write_register(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    cfg_access(1'b1, address, data, CFG_TIMEOUT, ignored);
+  endtask
+
+  task automatic cfg_read_register(input logic [7:0] address, output logic [31:0] data);
+    cfg_access(1'b0, address, '0, CFG_TIMEOUT, data);
+  endtask
+
+  function automatic void check_status_word(logic [31:0] status);
+    if (status[31:4] !== '0 || status[STATUS_OVERFLOW] !== 1'b0)
+      error($sformatf("STATUS reads %h, with reserved or revision B bits set", status));
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    cfg_read_register(ADDR_STATUS, status);
+    check_status_word(status);
+  endtask
+
+  // Poll STATUS until the core is out of reset and idle.
+  task automatic wait_core_idle(input string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      read_status(status);
+      if (!status[STATUS_CORE_IN_RESET] && !status[STATUS_BUSY]) return;
+    end
+    error($sformatf("STATUS still reads %h after %0d polls %s", status, STATUS_POLLS, what));
+  endtask
+
+  // Move from a clk_cfg edge to just after the next clk_core edge, less than 1 ns later. A reset
+  // changed there never meets an edge of either clock, and the next clk_cfg edge is the first one
+  // after the change.
+  task automatic step_off_edges();
+    @(posedge clk_core);
+    #(CORE_DRIVE / 2);
+  endtask
+
+  task automatic pulse_core_reset(input real width);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #(width);
+        rst_core_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Jobs
+  task automatic open_job(input int job);
+    stream_open = 0;
+    stream_base = beat_base[job];
+    stream_index = 0;
+    stream_limit = beat_count[job];
+    expect_job = job;
+    expect_base = result_base[job];
+    expect_index = 0;
+    expect_limit = result_count[job];
+    expect_open = 1;
+    result_seen = 0;
+  endtask
+
+  task automatic abort_job();
+    stream_open = 0;
+    expect_open = 0;
+  endtask
+
+  task automatic write_job_register(input int job);
+    logic [31:0] junk;
+    logic [31:0] data;
+    junk = fill_unused_job_bits ? {next_random()} & ~JOB_FIELDS : '0;
+    cfg_write_register(ADDR_JOB, job_word[job] | junk);
+    cfg_read_register(ADDR_JOB, data);
+    if (data !== job_word[job])
+      error($sformatf("JOB reads back %h after a write of %h", data, job_word[job] | junk));
+  endtask
+
+  // Write START and check STATUS once the core has taken it.
+  task automatic start_job(input int job, input bit check_status, output longint ack_cycle);
+    logic [31:0] status;
+    step = $sformatf("job %0d start", job);
+    stream_open = 1;
+    cfg_access(1'b1, ADDR_START, 32'h1, START_TIMEOUT, status);
+    ack_cycle = ack_core_cycle;
+    if (!check_status) return;
+    read_status(status);
+    if (status[STATUS_REFUSED] !== job_refused(job_word[job]))
+      error($sformatf("STATUS.refused is %b after the start of job %0d (%s)", status[STATUS_REFUSED], job, job_text(job)));
+    if (expect_index < expect_limit && status[STATUS_BUSY] !== 1'b1)
+      error($sformatf("STATUS.busy is low while job %0d runs", job));
+  endtask
+
+  // Wait for every beat and result of the job, then check its cycle bound and STATUS.
+  task automatic finish_job(input int job, input longint ack_cycle, input bit check_bound);
+    longint limit;
+    longint begun;
+    longint cycles;
+    logic [31:0] status;
+    step = $sformatf("job %0d run", job);
+    limit = 3 * cycle_bound[job] + 5000 + (ready_mode == READY_HIGH ? 0 : 2 * STALL_CYCLES);
+    begun = core_cycle;
+    while (expect_index < expect_limit || stream_index < stream_limit) begin
+      @(posedge clk_core);
+      if (core_cycle - begun > limit) begin
+        fail_now($sformatf("job %0d stopped: %0d of %0d beats and %0d of %0d results after %0d cycles",
+                           job, stream_index, stream_limit, expect_index, expect_limit, limit));
+        return;
+      end
+    end
+
+    // give a refused job time to take beats or send results
+    if (expect_limit == 0) repeat (IDLE_CYCLES) @(posedge clk_core);
+    cycles = expect_limit > 0 ? result_cycle[expect_limit - 1] - ack_cycle : 0;
+    job_interval[job] = -1.0;
+    if (expect_limit > STEADY_FROM + 1)
+      job_interval[job] = real'(result_cycle[expect_limit - 1] - result_cycle[STEADY_FROM])
+                          / real'(expect_limit - 1 - STEADY_FROM);
+    if (job_refused(job_word[job]))
+      $display("job %0d (%s): refused, no beat taken and no result sent", job, job_text(job));
+    else if (check_bound)
+      $display("job %0d (%s): %0d beats, %0d results in %0d cycles after the start, bound %0d", job,
+               job_text(job), stream_limit, expect_limit, cycles, cycle_bound[job]);
+    else
+      $display("job %0d (%s): %0d beats, %0d results in %0d cycles after the start", job,
+               job_text(job), stream_limit, expect_limit, cycles);
+    if (check_bound && expect_limit > 0 && cycles > cycle_bound[job])
+      error($sformatf("job %0d took %0d cycles, over the model's bound of %0d (beats %0d to %0d, first result %0d)",
+                      job, cycles, cycle_bound[job], first_beat_cycle - ack_cycle, last_beat_cycle - ack_cycle,
+                      result_cycle[0] - ack_cycle));
+    wait_core_idle($sformatf("after job %0d", job));
+    if (job_refused(job_word[job])) begin
+      read_status(status);
+      if (status[STATUS_REFUSED] !== 1'b1) error($sformatf("STATUS.refused is not set after job %0d", job));
+    end
+    jobs_run++;
+  endtask
+
+  task automatic run_job(input int job, input bit check_bound);
+    longint ack_cycle;
+    open_job(job);
+    write_job_register(job);
+    start_job(job, 1'b1, ack_cycle);
+    finish_job(job, ack_cycle, check_bound);
+  endtask
+
+  task automatic run_all_jobs(input bit check_bound);
+    for (int job = 0; job < job_count; job++) run_job(job, check_bound);
+  endtask
+
+  // Reset and first access
+  task automatic reset_tile();
+    logic [31:0] status;
+    bit done;
+    step = "reset";
+    #(0.1);
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (20) @(posedge clk_core);
+    #(CORE_DRIVE);
+    rst_core_n = 1'b1;
+    @(posedge clk_cfg);
+    step_off_edges();
+    rst_cfg_n = 1'b1;
+    cfg_transfer(1'b0, ADDR_STATUS, '0, RESET_ACCESS_LIMIT, status, done);
+    if (!done) fail_now("STATUS read after the reset was cut off");
+    check_status_word(status);
+    wait_core_idle("after the reset");
+    $display("reset done at %0t, core cycle %0d", $realtime, core_cycle);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int longest = 0;
+    run_all_jobs(1'b1);
+    for (int job = 1; job < job_count; job++)
+      if (result_count[job] > result_count[longest]) longest = job;
+    if (job_interval[longest] < 0.0) begin
+      error($sformatf("the workload's longest job has %0d results, too few to measure", result_count[longest]));
+      return;
+    end
+    $display("FIGURE cycles_per_element %0.2f", job_interval[longest]);
+    if (job_interval[longest] > 56.0)
+      error($sformatf("%0.2f cycles per element, over 56", job_interval[longest]));
+  endtask
+
+  task automatic run_columns();
+    run_all_jobs(1'b1);
+    for (int job = 0; job < job_count; job++)
+      if (job_interval[job] >= 0.0) begin
+        $display("job %0d: %0.2f cycles per element in steady state", job, job_interval[job]);
+        if (job_interval[job] > 56.0)
+          error($sformatf("job %0d: %0.2f cycles per element with columns held, over 56", job, job_interval[job]));
+      end
+      else
+        error($sformatf("job %0d has %0d results, too few to measure", job, result_count[job]));
+  endtask
+
+  // Give each job a stream with no gaps, a few or many, and check the bound of those with none.
+  task automatic run_random();
+    fill_unused_job_bits = 1;
+    for (int job = 0; job < job_count; job++) begin
+      case (next_random() % 3)
+        0: stream_gaps = 0;
+        1: stream_gaps = 1;
+        default: stream_gaps = 5;
+      endcase
+      $display("job %0d: op_valid low in %0d of 8 cycles", job, stream_gaps);
+      run_job(job, stream_gaps == 0);
+    end
+  endtask
+
+  task automatic run_backpressure();
+    ready_mode = READY_RANDOM;
+    stream_gaps = 2;
+    run_all_jobs(1'b0);
+  endtask
+
+  // Hold res_ready low until every result buffer is full, then check that exactly the six results
+  // that the credits allow come out before the next element can finish.
+  task automatic run_stall();
+    longint ack_cycle;
+    int released_at;
+    int drained;
+    int buffered;
+    for (int job = 0; job < job_count; job++) begin
+      ready_mode = READY_LOW;
+      open_job(job);
+      write_job_register(job);
+      start_job(job, 1'b1, ack_cycle);
+      step = $sformatf("job %0d stall", job);
+      wait (result_seen || bench_over);
+      repeat (STALL_CYCLES) @(posedge clk_core);
+      $display("job %0d: res_ready released after %0d cycles, stream at beat %0d of %0d and idle for %0d cycles",
+               job, STALL_CYCLES, stream_index, stream_limit, core_cycle - last_beat_cycle);
+      ready_mode = READY_HIGH;
+      released_at = expect_index;
+      repeat (DRAIN_CYCLES) @(posedge clk_core);
+      drained = expect_index - released_at;
+      buffered = expect_limit - released_at < RESULT_CREDITS ? expect_limit - released_at : RESULT_CREDITS;
+      $display("job %0d: %0d results in the first %0d cycles after the release", job, drained, DRAIN_CYCLES);
+      if (drained != buffered)
+        error($sformatf("%0d results left in the first %0d cycles after the stall, %0d were held", drained,
+                        DRAIN_CYCLES, buffered));
+      finish_job(job, ack_cycle, 1'b0);
+    end
+  endtask
+
+  task automatic run_reset_core();
+    longint ack_cycle;
+    logic [31:0] data;
+    bit done;
+    realtime release_time;
+
+    if (job_count < 2 || beat_count[0] <= ABORT_BEAT) begin
+      fail_now($sformatf("reset_core needs two jobs, the first with more than %0d beats", ABORT_BEAT));
+      return;
+    end
+
+    // abort job 0 after beat 11 of vector 2
+    open_job(0);
+    write_job_register(0);
+    start_job(0, 1'b0, ack_cycle);
+    step = "core reset in job 0";
+    wait (stream_index >= ABORT_BEAT);
+    if (stream_index != ABORT_BEAT) begin
+      fail_now($sformatf("the stream passed beat %0d before the reset", ABORT_BEAT));
+      return;
+    end
+    #(CORE_DRIVE / 2);
+    rst_core_n = 1'b0;
+    abort_job();
+    $display("rst_core_n low after beat %0d of vector %0d of job 0, beat %0d still offered",
+             ABORT_BEAT % VECTOR_BEATS - 1, ABORT_BEAT / VECTOR_BEATS, ABORT_BEAT % VECTOR_BEATS);
+    read_status(data);
+    if (data[STATUS_CORE_IN_RESET] !== 1'b1) error("STATUS.core_in_reset is low during the core reset");
+    repeat (4) @(posedge clk_cfg);
+
+    // read JOB in the first clk_cfg cycle after the reset
+    step = "core reset release";
+    step_off_edges();
+    rst_core_n = 1'b1;
+    cfg_transfer(1'b0, ADDR_JOB, '0, RESET_ACCESS_LIMIT, data, done);
+    if (!done) fail_now("JOB read after the core reset was cut off");
+    if (data !== job_word[0]) error($sformatf("JOB reads %h after the core reset, %h before", data, job_word[0]));
+    wait_core_idle("after the core reset");
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    $display("core out of reset, %0d idle cycles with the aborted beat still offered", IDLE_CYCLES);
+
+    // short reset seen in STATUS
+    step = "short core reset";
+    @(posedge clk_cfg);
+    step_off_edges();
+    pulse_core_reset(SHORT_RESET);
+    cfg_transfer(1'b0, ADDR_STATUS, '0, CFG_TIMEOUT, data, done);
+    if (!done) fail_now("STATUS read during the short core reset was cut off");
+    check_status_word(data);
+    if (data[STATUS_CORE_IN_RESET] !== 1'b1) error($sformatf("a %0.1f ns core reset is not seen in STATUS (%h)", SHORT_RESET, data));
+    wait_core_idle("after the short core reset");
+
+    // START written during a core reset
+    write_job_register(1);
+    step = "start in core reset";
+    @(posedge clk_cfg);
+    step_off_edges();
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge clk_cfg);
+    open_job(1);
+    stream_open = 1;
+    #(CFG_DRIVE);
+    start_waiting = 1;
+    fork
+      begin
+        cfg_transfer(1'b1, ADDR_START, 32'h1, START_TIMEOUT, start_read_data, start_acknowledged);
+        start_waiting = 0;
+      end
+    join_none
+    repeat (6) @(posedge clk_cfg);
+    if (!start_waiting) error("START acknowledged during the core reset");
+    step_off_edges();
+    rst_core_n = 1'b1;
+    release_time = $realtime;
+    wait (!start_waiting);
+    if (!start_acknowledged) fail_now("START written in the core reset was cut off");
+    if (ack_time <= release_time) error("START acknowledged before the core reset ended");
+    $display("START written in the core reset acknowledged %0.1f ns after the release", ack_time - release_time);
+    finish_job(1, ack_core_cycle, 1'b1);
+
+    // START with a short core reset
+    open_job(1);
+    step = "start with a short core reset";
+    @(posedge clk_cfg);
+    step_off_edges();
+    stream_open = 1;
+    pulse_core_reset(SHORT_RESET);
+    cfg_transfer(1'b1, ADDR_START, 32'h1, START_TIMEOUT, data, done);
+    if (!done) fail_now("START written with the short core reset was cut off");
+    $display("START written with a %0.1f ns core reset was taken", SHORT_RESET);
+    finish_job(1, ack_core_cycle, 1'b1);
+  endtask
+
+  task automatic run_reset_cfg();
+    longint ack_cycle;
+    logic [31:0] data;
+    bit done;
+
+    if (job_count < 2) begin
+      fail_now("reset_cfg needs two jobs");
+      return;
+    end
+
+    // job 0 runs, START for job 1 waits behind it
+    open_job(0);
+    write_job_register(0);
+    start_job(0, 1'b1, ack_cycle);
+    wait (stream_index >= stream_limit / 2);
+    write_job_register(1);
+    step = "start pending in job 0";
+    @(posedge clk_cfg);
+    #(CFG_DRIVE);
+    start_waiting = 1;
+    fork
+      begin
+        cfg_transfer(1'b1, ADDR_START, 32'h1, START_TIMEOUT, start_read_data, start_acknowledged);
+        start_waiting = 0;
+      end
+    join_none
+    repeat (4) @(posedge clk_cfg);
+    if (!start_waiting) error("START acknowledged while job 0 runs");
+    if (expect_index >= expect_limit) begin
+      fail_now("job 0 ended before the register port reset; the case is too short");
+      return;
+    end
+
+    // reset the register port alone
+    step = "register port reset";
+    step_off_edges();
+    rst_cfg_n = 1'b0;
+    cfg_req = 1'b0;
+    wait (!start_waiting);
+    if (start_acknowledged) error("the pending START was acknowledged at the register port reset");
+    repeat (3) @(posedge clk_cfg);
+    $display("rst_cfg_n pulsed with job 0 at beat %0d of %0d and result %0d of %0d", stream_index, stream_limit,
+             expect_index, expect_limit);
+
+    // read JOB in the first clk_cfg cycle after the reset
+    step = "register port reset release";
+    step_off_edges();
+    rst_cfg_n = 1'b1;
+    cfg_transfer(1'b0, ADDR_JOB, '0, RESET_ACCESS_LIMIT, data, done);
+    if (!done) fail_now("JOB read after the register port reset was cut off");
+    if (data !== '0) error($sformatf("JOB reads %h after the register port reset", data));
+
+    // defaults of the other registers
+    read_status(data);
+    if (data[STATUS_CORE_IN_RESET] || data[STATUS_REFUSED])
+      error($sformatf("STATUS reads %h after the register port reset", data));
+    if (expect_index < expect_limit && data[STATUS_BUSY] !== 1'b1)
+      error("STATUS.busy is low after the register port reset while job 0 runs");
+    cfg_read_register(ADDR_START, data);
+    if (data !== '0) error($sformatf("START reads %h", data));
+    cfg_write_register(ADDR_SPARE, next_random());
+    cfg_read_register(ADDR_SPARE, data);
+    if (data !== '0) error($sformatf("register %h reads %h after a write", ADDR_SPARE, data));
+
+    // job 0 finishes and job 1 has not started
+    finish_job(0, ack_cycle, 1'b1);
+    step = "idle after job 0";
+    repeat (2 * IDLE_CYCLES) @(posedge clk_core);
+    wait_core_idle("with the dropped START");
+
+    // writes that start nothing
+    cfg_write_register(ADDR_START, 32'hffff_fffe);
+    cfg_write_register(ADDR_STATUS, 32'hffff_ffff);
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    wait_core_idle("after a START write with bit 0 clear");
+    run_job(1, 1'b1);
+  endtask
+
+  // Main sequence
+  initial begin : main
+    bench_over = 0;
+    error_count = 0;
+    mismatch_count = 0;
+    step = "load";
+    core_cycle = 0;
+    results_checked = 0;
+    beats_accepted = 0;
+    cfg_transfers = 0;
+    jobs_run = 0;
+    stream_open = 0;
+    stream_gaps = 0;
+    stream_base = 0;
+    stream_index = 0;
+    stream_limit = 0;
+    first_beat_cycle = 0;
+    last_beat_cycle = 0;
+    ready_mode = READY_HIGH;
+    expect_open = 0;
+    expect_job = 0;
+    expect_base = 0;
+    expect_index = 0;
+    expect_limit = 0;
+    result_seen = 0;
+    hold_armed = 0;
+    held_data = '0;
+    core_reset_falls = 0;
+    core_falls_at_core_edge = 0;
+    core_low_edges = 2'b00;
+    core_rise_time = -1.0;
+    cfg_rise_time = -1.0;
+    cfg_edge_time[0] = -1.0;
+    cfg_edge_time[1] = -1.0;
+    core_sync_reset = 0;
+    cfg_sync_reset = 0;
+    cfg_ack_before = 0;
+    fill_unused_job_bits = 0;
+    ack_core_cycle = 0;
+    ack_time = 0;
+    start_waiting = 0;
+    start_acknowledged = 0;
+    start_read_data = '0;
+    for (int i = 0; i < 3; i++) begin
+      west_history[i] = '0;
+      east_history[i] = '0;
+    end
+    for (int job = 0; job < MAX_JOBS; job++) job_interval[job] = -1.0;
+
+    // inputs
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    op_valid = 1'b0;
+    op_data = '0;
+    res_ready = 1'b0;
+    link_w_in = '0;
+    link_e_in = '0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    // plusargs and case files
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0001_0000_01b3);
+    if (random_state == 0) random_state = 1;
+    if (test_name == "") fail_now("no +test=NAME given");
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.937;
+    $display("run %s, seed %0d, clk_core %0.3f ns, clk_cfg %0.1f ns", test_name, seed, core_period, 2 * CFG_HALF_PERIOD);
+    load_case();
+    if (!bench_over) begin
+      $display("case %s/%s: %0d jobs, %0d beats, %0d results", case_dir, test_name, job_count, beats_total, results_total);
+
+      // watchdog
+      begin
+        longint budget = 30000;
+        for (int job = 0; job < job_count; job++) budget += 2 * (3 * cycle_bound[job] + 5000);
+        fork
+          begin
+            #(real'(budget) * core_period);
+            fail_now($sformatf("watchdog: no verdict after %0d core cycles", budget));
+          end
+        join_none
+      end
+
+      reset_tile();
+      case (test_name)
+        "workload": run_workload();
+        "columns": run_columns();
+        "merge", "special", "limits", "deep": run_all_jobs(1'b1);
+        "random": run_random();
+        "backpressure": run_backpressure();
+        "stall": run_stall();
+        "reset_core": run_reset_core();
+        "reset_cfg": run_reset_cfg();
+        default: fail_now($sformatf("unknown test %s", test_name));
+      endcase
+      step = "end";
+      wait_core_idle("at the end");
+    end
+    finish_bench();
+  end
+
+endmodule
