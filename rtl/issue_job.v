@@ -106,11 +106,22 @@ module issue_job (
         setup_end <= job_setup && setup_step == 5'd14;
     end
 
-    // Multiply and accumulate
+    // Accumulate the vector count. It is reset because the synthesized
+    // carry-save step can hold an unknown start value in a four-state
+    // simulation, which would make op_ready unknown after the job.
+    always @(posedge clk_core) begin
+        if (!rst_n)
+            job_vectors <= 25'd0;
+        else if (job_setup && setup_load)
+            job_vectors <= {15'd0, streamed_plus_one};
+        else if (job_setup && !load_passes)
+            job_vectors <= {high_sum, middle_sum[7:0], low_sum[8:0]};
+    end
+
+    // Multiply
     always @(posedge clk_core) begin
         if (job_setup) begin
             if (setup_load) begin
-                job_vectors <= {15'd0, streamed_plus_one};
                 multiplicand <= {15'd0, streamed_plus_one};
                 multiplier <= last_held_index;
                 low_carry <= 1'b0;
@@ -119,7 +130,6 @@ module issue_job (
                 multiplicand <= job_vectors;
                 multiplier <= last_pass_index;
             end else begin
-                job_vectors <= {high_sum, middle_sum[7:0], low_sum[8:0]};
                 low_carry <= low_sum[9];
                 middle_carry <= middle_sum[8];
                 multiplicand <= {multiplicand[22:0], 2'b0};
