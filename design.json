@@ -15,7 +15,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=columns", "+test=merge", "+test=special", "+test=backpressure",
-                 "+test=stall", "+test=reset_core", "+test=reset_cfg", "+test=limits", "+test=deep", "+test=random"]
+                 "+test=stall", "+test=reset_core", "+test=reset_cfg", "+test=limits", "+test=deep", "+test=random",
+                 "+test=reset_sweep"]
   },
   "spec": "doc/specification.rst",
   "model": "model/zgemm_model.py",

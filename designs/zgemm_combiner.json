@@ -9,7 +9,6 @@
     "rtl/combiner_merge.v",
     "rtl/combiner_result_fifo.v",
     "rtl/combiner_round.v",
-    "rtl/combiner_shift_add.v",
     "rtl/combiner_term.v",
     "rtl/sram_64x256.v",
     "rtl/clock_gate.v"
@@ -37,9 +36,15 @@
       "rtl/issue.v",
       "rtl/issue_job.v",
       "rtl/link.v",
+      "rtl/op_input.v",
+      "rtl/operand_stream.v",
       "rtl/regfile_128x64.v",
       "rtl/reset_sync.v",
       "rtl/result_port.v",
+      "rtl/stream_convert.v",
+      "rtl/stream_exponent.v",
+      "rtl/stream_slicer.v",
+      "rtl/stream_staging.v",
       "rtl/synchronizer.v",
       "rtl/zgemm_engine.v",
       "rtl/zgemm_tile.v",
@@ -62,7 +67,8 @@
       "+test=reset_cfg",
       "+test=limits",
       "+test=deep",
-      "+test=random"
+      "+test=random",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

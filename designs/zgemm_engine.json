@@ -32,14 +32,19 @@
       "rtl/combiner_merge.v",
       "rtl/combiner_result_fifo.v",
       "rtl/combiner_round.v",
-      "rtl/combiner_shift_add.v",
       "rtl/combiner_term.v",
       "rtl/issue.v",
       "rtl/issue_job.v",
       "rtl/link.v",
+      "rtl/op_input.v",
+      "rtl/operand_stream.v",
       "rtl/reset_sync.v",
       "rtl/result_port.v",
       "rtl/sram_64x256.v",
+      "rtl/stream_convert.v",
+      "rtl/stream_exponent.v",
+      "rtl/stream_slicer.v",
+      "rtl/stream_staging.v",
       "rtl/synchronizer.v",
       "rtl/zgemm_combiner.v",
       "rtl/zgemm_tile.v",
@@ -62,7 +67,8 @@
       "+test=reset_cfg",
       "+test=limits",
       "+test=deep",
-      "+test=random"
+      "+test=random",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@ Run `python3 model/gen_cases.py` to rewrite tests/cases from the reference model
 """
 
 import argparse
+import itertools
 import random
 import sys
 import tempfile
@@ -72,6 +73,17 @@ def random_vector(rng, top=None, spread=12, zero_share=0.05):
     which = rng.getrandbits(1)
     part = values[lane][which]
     values[lane][which] = part & NEGATIVE | (top + 1023) << 52 | (part & model.FRACTION_MASK)
+    return [tuple(value) for value in values]
+
+
+def ordered_vector(rng, beat, exponents):
+    # give the four parts of one beat the listed exponents and keep every other part
+    # at least 4 binades below the lowest of them
+    floor = min(exponents) - 4
+    values = [[random_part(rng, floor - 16, floor, 0) for _ in range(2)] for _ in range(model.VECTOR_VALUES)]
+    parts = [random_part(rng, exponent, exponent, 0) for exponent in exponents]
+    values[2 * beat] = parts[0:2]
+    values[2 * beat + 1] = parts[2:4]
     return [tuple(value) for value in values]
 
 
@@ -230,6 +242,27 @@ def deep_case(rng):
     return jobs
 
 
+def exponent_order_job(rng):
+    # The shared exponent is the largest of the beat maxima, so give each column vector
+    # a single beat that holds its largest part. Every order of the four parts is used,
+    # and every pair of parts tied at the top, in an even and in an odd beat. The top
+    # biased exponent is 0x400, which any other field ORed into it would change.
+    top = 1
+    columns = []
+    for parity in (0, 1):
+        for order in itertools.permutations(range(4)):
+            beat = 2 * rng.randrange(16) + parity
+            columns.append(ordered_vector(rng, beat, [top - step for step in order]))
+        for pair in itertools.combinations(range(4), 2):
+            below = [top - 1, top - 2]
+            rng.shuffle(below)
+            exponents = [top if position in pair else below.pop() for position in range(4)]
+            beat = 2 * rng.randrange(16) + parity
+            columns.append(ordered_vector(rng, beat, exponents))
+    row = random_vector(rng, 0, spread=6, zero_share=0)
+    return model.Job(1, len(columns), 1), [[row]], [columns]
+
+
 def random_case(rng):
     shapes = [(rows, columns) for rows in range(1, 5) for columns in range(1, 5) if rows * columns <= 6]
     jobs = []
@@ -237,7 +270,12 @@ def random_case(rng):
         rows, columns = rng.choice(shapes)
         job = model.Job(rows, columns, rng.randint(1, 3), hold_columns=bool(rng.getrandbits(1)))
         jobs.append(random_job(rng, job, rng.randint(-30, 30), rng.randint(0, 20)))
+    jobs.append(exponent_order_job(rng))
     return jobs
+
+
+def reset_sweep_case(rng):
+    return [random_job(rng, model.Job(1, 4, 1))]
 
 
 CASE_BUILDERS = (
@@ -252,6 +290,7 @@ CASE_BUILDERS = (
     ("limits", 9, limits_case),
     ("deep", 10, deep_case),
     ("random", 11, random_case),
+    ("reset_sweep", 12, reset_sweep_case),
 )
 
 

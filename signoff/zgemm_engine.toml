@@ -23,3 +23,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement by the flow's scan script"
+
+# The top's staging and the combiner's store, met only in the bench around the engine
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]

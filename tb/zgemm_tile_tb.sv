@@ -41,6 +41,10 @@ module zgemm_tile_tb;
   localparam int IDLE_CYCLES = 64;
   localparam int ABORT_BEAT = 2 * VECTOR_BEATS + 11;
   localparam int STEADY_FROM = 4;
+  localparam int RATE_WINDOW = 7;
+  localparam int RATE_BEATS = 6;
+  localparam int ELEMENT_CYCLES = 56;
+  localparam int SWEEP_RESULT = 2;
   localparam int MAX_ERRORS = 20;
   localparam int MAX_MISMATCHES = 5;
 
@@ -145,6 +149,7 @@ module zgemm_tile_tb;
   int stream_limit;
   longint first_beat_cycle;
   longint last_beat_cycle;
+  bit beat_taken [$];
 
   // Result sink
   ready_mode_t ready_mode;
@@ -244,6 +249,10 @@ module zgemm_tile_tb;
 
   function automatic int job_passes(logic [31:0] word);
     return int'(word[23:16]) + 1;
+  endfunction
+
+  function automatic int job_streamed(logic [31:0] word);
+    return word[24] ? job_rows(word) : job_columns(word);
   endfunction
 
   function automatic bit job_refused(logic [31:0] word);
@@ -406,6 +415,7 @@ module zgemm_tile_tb;
   function automatic void check_core_edge();
     bit reset_between;
     bit idle_required;
+    int index_before;
     logic [127:0] expected;
 
     reset_between = core_reset_falls != core_falls_at_core_edge || !rst_core_n;
@@ -434,6 +444,7 @@ module zgemm_tile_tb;
       error($sformatf("op_ready %b and res_valid %b while rst_core_n is low", op_ready, res_valid));
 
     // operand port
+    index_before = stream_index;
     if (rst_core_n) begin
       if (op_ready === 1'b1 && (!stream_open || stream_index >= stream_limit))
         error($sformatf("op_ready is high outside a job (beat %0d of %0d, job %s)", stream_index,
@@ -447,6 +458,8 @@ module zgemm_tile_tb;
       else if (op_ready !== 1'b0 && op_ready !== 1'b1)
         error("op_ready is unknown");
     end
+    if (stream_open && stream_index > 0 && index_before < stream_limit)
+      beat_taken.push_back(stream_index != index_before);
 
     // result port
     if (rst_core_n && res_valid !== 1'b0) begin
@@ -585,9 +598,16 @@ module zgemm_tile_tb;
     ack_time = $realtime;
     #(CFG_DRIVE);
     if (!rst_cfg_n) return;
+
+    // Leave a write to a mapped register on the bus, which must do nothing while cfg_req is low.
     cfg_req = 1'b0;
-    cfg_write = next_random() % 2 == 1;
-    cfg_addr = next_random();
+    cfg_write = next_random() % 4 != 0;
+    case (next_random() % 4)
+      0: cfg_addr = ADDR_JOB;
+      1: cfg_addr = ADDR_START;
+      2: cfg_addr = ADDR_STATUS;
+      default: cfg_addr = next_random();
+    endcase
     cfg_wdata = next_random();
   endtask
 
@@ -653,6 +673,7 @@ module zgemm_tile_tb;
     stream_base = beat_base[job];
     stream_index = 0;
     stream_limit = beat_count[job];
+    beat_taken.delete();
     expect_job = job;
     expect_base = result_base[job];
     expect_index = 0;
@@ -691,11 +712,25 @@ module zgemm_tile_tb;
       error($sformatf("STATUS.busy is low while job %0d runs", job));
   endtask
 
+  // Count the fewest beats taken in any window of cycles from the job's first beat to its last.
+  function automatic int fewest_beats_taken();
+    int fewest = RATE_WINDOW;
+    int count = 0;
+    if (beat_taken.size() < RATE_WINDOW) return -1;
+    for (int i = 0; i < beat_taken.size(); i++) begin
+      count += beat_taken[i];
+      if (i >= RATE_WINDOW) count -= beat_taken[i - RATE_WINDOW];
+      if (i >= RATE_WINDOW - 1 && count < fewest) fewest = count;
+    end
+    return fewest;
+  endfunction
+
   // Wait for every beat and result of the job, then check its cycle bound and STATUS.
   task automatic finish_job(input int job, input longint ack_cycle, input bit check_bound);
     longint limit;
     longint begun;
     longint cycles;
+    int fewest;
     logic [31:0] status;
     step = $sformatf("job %0d run", job);
     limit = 3 * cycle_bound[job] + 5000 + (ready_mode == READY_HIGH ? 0 : 2 * STALL_CYCLES);
@@ -724,6 +759,17 @@ module zgemm_tile_tb;
     else
       $display("job %0d (%s): %0d beats, %0d results in %0d cycles after the start", job,
                job_text(job), stream_limit, expect_limit, cycles);
+
+    // Check the stream rate where every element needs two new vectors, so that both slicers
+    // read staging. op_valid must have been high throughout.
+    if (job_streamed(job_word[job]) == 1 && !job_refused(job_word[job]) && stream_gaps == 0 &&
+        ready_mode == READY_HIGH) begin
+      fewest = fewest_beats_taken();
+      $display("job %0d: at least %0d beats taken in every %0d cycles of the stream", job, fewest, RATE_WINDOW);
+      if (fewest < RATE_BEATS)
+        error($sformatf("job %0d: %0d beats taken in some %0d cycles with op_valid high, fewer than %0d", job,
+                        fewest, RATE_WINDOW, RATE_BEATS));
+    end
     if (check_bound && expect_limit > 0 && cycles > cycle_bound[job])
       error($sformatf("job %0d took %0d cycles, over the model's bound of %0d (beats %0d to %0d, first result %0d)",
                       job, cycles, cycle_bound[job], first_beat_cycle - ack_cycle, last_beat_cycle - ack_cycle,
@@ -939,6 +985,52 @@ module zgemm_tile_tb;
     finish_job(1, ack_core_cycle, 1'b1);
   endtask
 
+  // Abort the job with a short core reset at every offset within one element period before an
+  // expected result, so that some reset lands between an element's last pair read and its
+  // result. Nothing of the aborted job may come out, and the next job must be correct.
+  task automatic run_reset_sweep();
+    longint ack_cycle;
+    longint interval;
+    longint pulse_cycle;
+
+    if (job_count != 1 || result_count[0] <= SWEEP_RESULT || job_refused(job_word[0])) begin
+      fail_now($sformatf("reset_sweep needs one job with more than %0d results", SWEEP_RESULT));
+      return;
+    end
+    write_job_register(0);
+    for (int offset = 1; offset <= ELEMENT_CYCLES; offset++) begin
+
+      // run the job up to the result before the reset
+      open_job(0);
+      start_job(0, 1'b1, ack_cycle);
+      step = $sformatf("core reset %0d cycles before result %0d", offset, SWEEP_RESULT);
+      wait (expect_index >= SWEEP_RESULT || bench_over);
+      if (bench_over) return;
+      #(CORE_DRIVE / 2);
+      interval = result_cycle[SWEEP_RESULT - 1] - result_cycle[SWEEP_RESULT - 2];
+      pulse_cycle = result_cycle[SWEEP_RESULT - 1] + interval - offset;
+      while (core_cycle < pulse_cycle) begin
+        @(posedge clk_core);
+        #(CORE_DRIVE / 2);
+      end
+
+      // pulse the reset and expect nothing more from the job
+      if (expect_index != SWEEP_RESULT) begin
+        fail_now($sformatf("result %0d left before the reset %0d cycles ahead of it", SWEEP_RESULT, offset));
+        return;
+      end
+      pulse_core_reset(SHORT_RESET);
+      abort_job();
+      repeat (IDLE_CYCLES) @(posedge clk_core);
+      wait_core_idle("after the core reset");
+      $display("core reset %0d cycles before result %0d (results %0d cycles apart), %0d beats taken, no result after it",
+               offset, SWEEP_RESULT, interval, stream_index);
+    end
+
+    // run the job once more to the end
+    run_job(0, 1'b1);
+  endtask
+
   task automatic run_reset_cfg();
     longint ack_cycle;
     logic [31:0] data;
@@ -1100,6 +1192,7 @@ module zgemm_tile_tb;
       begin
         longint budget = 30000;
         for (int job = 0; job < job_count; job++) budget += 2 * (3 * cycle_bound[job] + 5000);
+        if (test_name == "reset_sweep") budget += ELEMENT_CYCLES * (cycle_bound[0] + 1000);
         fork
           begin
             #(real'(budget) * core_period);
@@ -1118,6 +1211,7 @@ module zgemm_tile_tb;
         "stall": run_stall();
         "reset_core": run_reset_core();
         "reset_cfg": run_reset_cfg();
+        "reset_sweep": run_reset_sweep();
         default: fail_now($sformatf("unknown test %s", test_name));
       endcase
       step = "end";
