@@ -1,0 +1,51 @@
+# Implementation flow of the tile and its partitions
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PARTITIONS = zgemm_engine zgemm_combiner
+LEVELS = $(PARTITIONS) zgemm_tile
+STAGES = synth floorplan tapcell pdn place abstract
+
+NUM_CORES ?= 8
+LEVEL_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/level.mk NUM_CORES=$(NUM_CORES)
+
+.PHONY: all place synth early ci ci-place check
+all: place
+
+# Stage targets such as place-zgemm_engine
+$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval .PHONY: $(stage)-$(level))))
+$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; +$$(LEVEL_MAKE) LEVEL=$(level) $(stage))))
+
+# The top places against abstracts of the placed partitions
+floorplan-zgemm_tile tapcell-zgemm_tile pdn-zgemm_tile place-zgemm_tile: abstract-zgemm_engine abstract-zgemm_combiner
+
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# Floorplan and settings check of each placed level
+.PHONY: $(addprefix check-,$(LEVELS))
+$(addprefix check-,$(LEVELS)): check-%: place-%
+	+$(LEVEL_MAKE) LEVEL=$* check
+check: $(addprefix check-,$(LEVELS))
+
+# Early sign-off of each level, on its placed database or on its netlist
+EARLY_zgemm_engine ?= place
+EARLY_zgemm_combiner ?= place
+EARLY_zgemm_tile ?= synth
+early_input = build/flow/$(1)/$(if $(filter place,$(EARLY_$(1))),3_place.odb,1_synth.v)
+
+.PHONY: $(addprefix early-,$(LEVELS))
+.SECONDEXPANSION:
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)-$$*
+	cd $(ROOT) && signoff run signoff/$*.toml --early $(call early_input,$*) 2>&1 | tee build/flow/$*/logs/early.log
+	@tail -1 $(ROOT)/build/flow/$*/logs/early.log | grep -q '^SIGNOFF PARTIAL' || { echo "$*: early sign-off did not pass"; exit 1; }
+early: $(addprefix early-,$(LEVELS))
+
+# Continuous integration: the combiner through global placement with its
+# floorplan check, and the early sign-off of every level, the engine and
+# the top on their netlists
+ci-place: check-zgemm_combiner
+ci: ci-place
+	+$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile early EARLY_zgemm_engine=synth NUM_CORES=$(NUM_CORES)

@@ -1,0 +1,39 @@
+# Flow settings shared by every level
+
+export PLATFORM = asap7
+export ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_CLOCK_PERIOD_IN_PS = 937
+export VERILOG_FILES = $(sort $(wildcard $(ROOT)/rtl/*.v))
+export SDC_FILE = $(ROOT)/constraints/$(DESIGN_NAME).func.sdc
+
+# Cells kept out of mapping, passed to ORFS on its command line because the
+# platform would overwrite the list here. DFFHQx4 has no scan twin, and
+# SLVT is left to repair so that it stays under its share of the cells.
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* DFFLQ*
+
+# Kit macros, with their only (typical) view in both corners
+export MACRO_NAMES = fakeram7_64x256 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Analysis corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25

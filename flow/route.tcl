@@ -1,0 +1,60 @@
+# Routing stage
+
+source flow/load.tcl
+load_stage $build/4_cts.odb
+set block [ord::get_db_block]
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -guide_file $build/5_route.guide -congestion_iterations 50 \
+    -congestion_report_file $build/reports/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_figures "global route"
+
+# Stop here on overflow, because the detailed router would not converge
+set overflow 0
+if {[file exists $build/reports/5_congestion.rpt] && [file size $build/reports/5_congestion.rpt] > 0} {
+    set file [open $build/reports/5_congestion.rpt]
+    set overflow [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+}
+puts "route: global route overflow $overflow"
+if {$overflow} {
+    save_stage 5_global_route
+    utl::error FLW 100 "global route left $overflow congested places"
+}
+
+# Repair what the routed wires changed
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -guide_file $build/5_route.guide
+estimate_parasitics -global_routing
+report_figures "repaired at global route"
+save_stage 5_global_route
+
+# Fill every row before the detailed router runs, so that it sees the
+# fillers' rails and no wire has to move for them later
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Detailed route
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $build/reports/5_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations router violations"
+
+# Antennas, for the record: the ASAP7 technology has no antenna rules
+check_antennas -report_file $build/reports/5_antenna.rpt
+
+save_stage 5_route
+if {$violations} {
+    utl::error FLW 101 "detailed route left $violations violations"
+}
