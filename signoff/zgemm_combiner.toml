@@ -28,3 +28,21 @@ reason = "scan chains are stitched after placement by the flow's scan script"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# Partition port budgets: the partition keeps 20% of the period for its side
+# of a boundary path, so the outside gets 80% in the functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
