@@ -28,3 +28,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement by the flow's scan script"
+
+# Hardened partitions
+[[macro]]
+name = "zgemm_engine"
+
+[[macro]]
+name = "zgemm_combiner"
