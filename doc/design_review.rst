@@ -6,8 +6,9 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. The changes that followed were
 reviewed again in the same way. Each fault below is given with its failing
 case, its severity, the fix or the reason for none, and the test or run that
-covers it. A status of planned means that the test or run has not yet passed
-on the committed design.
+covers it. A status of passed means that the test or run passed on the
+committed design that the README's figures come from. Planned means that it
+has not run yet.
 
 
 Review of the plan
@@ -34,7 +35,7 @@ Review of the plan
      - model tests test_review_finding_1_digit_overflow_rejected,
        test_two_minus_ulp_every_lane and test_dbl_max_every_lane, bench run
        special
-     - planned
+     - passed
    * - 2
      - With res_ready registered, a result that is taken when ready rises is
        offered again in the next cycle and taken twice, and a result is lost
@@ -44,7 +45,7 @@ Review of the plan
        the live res_ready, and the combiner sends to it by credit. The
        latency plan becomes 15 cycles.
      - bench run backpressure
-     - planned
+     - passed
    * - 3
      - During a core reset the register port acknowledges JOB and START
        writes, and a kept start relaunches the aborted job. A cfg reset in
@@ -54,8 +55,8 @@ Review of the plan
        a request that the core acknowledges, JOB and START wait while the
        core is in reset, and the status synchronizers have no reset. Cases
        2, 3 and 6 of the second review refine this.
-     - bench runs reset_core and reset_cfg
-     - planned
+     - bench runs reset_core, reset_cfg and reset_sweep
+     - passed
    * - 4
      - A pass sum reaches almost 2^115, so a deep job leaves the 120-bit
        range. 21 passes of 1.75 + 1.75i against 1.75 - 1.75i wrap in
@@ -66,7 +67,7 @@ Review of the plan
        would halve the exact merge shift from 48 to 24 bits and make the
        revision B guard unreachable.
      - model test test_deep_job_smallest_overflowing_depth, bench run deep
-     - planned
+     - passed
    * - 5
      - A guard on the running sum's upper bits never fires, because a pass
        sum stays below 2^115. Sums pass 2^117 only at the merge adder, for
@@ -85,7 +86,7 @@ Review of the plan
        merge, and a zero pass never changes the stored sum or scale.
      - model tests test_special_in_any_pass and
        test_zero_vector_in_later_pass_keeps_sum, bench run special
-     - planned
+     - passed
    * - 7
      - R = 128 and C = 1 with rows held sends 64 beats for every element and
        runs at 64 cycles an element.
@@ -93,7 +94,7 @@ Review of the plan
      - JOB.hold_columns holds the columns instead. The tile keeps 56 cycles
        whenever each held vector serves at least two elements.
      - bench runs columns and workload
-     - planned
+     - passed
    * - 8
      - At K_LANES = 6 a slot needs 77 words, and two slots need 154 of the
        128. K_LANES = 5 and 7 need 182 and 140.
@@ -101,14 +102,14 @@ Review of the plan
      - 8 lanes fit, and 4 fit with two chunks in a word. Any other value
        needs a new macro plan before freeze.
      - first synthesis count of each level
-     - planned
+     - passed
    * - 9
      - A period of 0.9375 ns is 1.0667 GHz, slower than the 1.067 GHz
        target.
      - low
      - clk_core is constrained at 0.937 ns.
-     - sdc check of every level
-     - planned
+     - sdc check of the early sign-off of every level
+     - passed
    * - 10
      - Two upright register files stacked at the engine's inner edge cover
        67.2 of its 78 um and block M1 to M4, which leaves 10.8 um (225 M4
@@ -134,7 +135,7 @@ Review of the plan
      - low
      - The plan carries about 16,000 and follows the first synthesis.
      - first synthesis count of each level
-     - planned
+     - passed
    * - 13
      - Read as a share of 60% of the period for the partitions, the boundary
        split leaves the engine-to-combiner wire about 117 ps.
@@ -167,7 +168,7 @@ Second review
        incoming zero pass never changes the stored sum.
      - model tests test_review_case_1_zero_pass_then_minus_one and
        test_merge_zero_rules, bench run special
-     - planned
+     - passed
    * - 2
      - After a core reset at beat 11 of 32, the source, which was not reset,
        still offers beat 11, and the tile takes it as data of the next job.
@@ -175,7 +176,7 @@ Second review
      - op_ready stays 0 until the core takes a start and then accepts exactly
        that job's beats. The source must discard an aborted job's beats.
      - bench run reset_core
-     - planned
+     - passed
    * - 3
      - A START acknowledged while the core is in reset is lost, and a 1 ns
        core reset can pass unseen by clk_cfg.
@@ -185,7 +186,7 @@ Second review
        synchronizer on clk_cfg driven by rst_core_n, and the core takes no
        start until clk_cfg has seen its reset.
      - bench run reset_core
-     - planned
+     - passed
    * - 4
      - The result credit rule is one entry short, and a long res_ready stall
        loses a result.
@@ -193,7 +194,7 @@ Second review
      - An element starts only when fewer than 6 results are outstanding, so
        its own entry is reserved.
      - bench run stall
-     - planned
+     - passed
    * - 5
      - The alignment rule contradicts itself for a vector of subnormal
        values.
@@ -202,7 +203,7 @@ Second review
        the slicers shift left as well as right.
      - model tests test_review_case_5_subnormal_row_large_column and
        test_all_subnormal_vector_normalized, bench run special
-     - planned
+     - passed
    * - 6
      - A cfg reset can make the core start a job with the default register
        values.
@@ -212,7 +213,7 @@ Second review
        the core's acknowledge is seen low, and a start taken in that window
        runs with the values written.
      - bench run reset_cfg
-     - planned
+     - passed
 
 Finding 4 leaves the wrap in revision A. A pass sum is a multiple of 2^48
 below 2^115, so no job of 16 passes or fewer can leave the range, and the

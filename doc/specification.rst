@@ -552,18 +552,22 @@ Cell estimates
 =====================  ======  =====================  =======================  ==============
 level                  placed  cells each (estimate)  cells in all (estimate)  measured (run)
 =====================  ======  =====================  =======================  ==============
-zgemm_engine           4       22,000                 88,000                   not yet run
-zgemm_combiner         1       19,000                 19,000                   not yet run
-zgemm_tile, own cells  1       16,000                 16,000                   not yet run
-tile, placed in all                                   123,000                  not yet run
-tile, unique                                          57,000                   not yet run
+zgemm_engine           4       22,000                 88,000                   13,459 each
+zgemm_combiner         1       19,000                 19,000                   21,806
+zgemm_tile, own cells  1       16,000                 16,000                   27,589
+tile, placed in all                                   123,000                  103,231
+tile, unique                                          57,000                   62,854
 =====================  ======  =====================  =======================  ==============
 
 The requirements estimate the top at 13,000 cells of its own and the tile at
 about 120,000 placed and 54,000 unique cells. A count of the top's units gives
 about 16,000. The link alone has 2,176 flops, 2,176 port buffers and about
-1,088 repeaters, and the two slicers need about 4,800 cells. The plan follows
-the measured counts of the first synthesis, which go into the last column.
+1,088 repeaters, and the two slicers need about 4,800 cells. The last column
+gives the counts of the first synthesis (the first-synthesis run record),
+before scan, clock trees and repair. The top is well above both estimates,
+because its operand stream converts eight FP64 parts a cycle and holds two
+slicers' plane words in flops. K_LANES stays at 8, the value nearest the
+estimates among those that the planned macros admit.
 
 K_LANES
 -------
