@@ -1,0 +1,60 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input that it must
+reject. The runs used scratch copies under the build folder, so nothing
+broken was committed. The table gives the input and what the check said.
+
+Testbench
+---------
+
+=============================================  ===================================================
+Bad input                                      Result
+=============================================  ===================================================
+Bit 70 of result 5 flipped in workload         MISMATCH job 0 element 5, BENCH FAIL
+Last beat removed from merge.beats.hex         file holds fewer words than the 2752 beats, BENCH FAIL
+special.results.hex deleted                    cannot read, BENCH FAIL
+Unknown or missing +test                       BENCH FAIL
+Engine reset register held inactive (RTL)      reset_sweep: res_valid high beyond the expected results
+Register port idle values with JOB written     91 caught: JOB reads back the idle value
+  before its acknowledge (mutant)
+=============================================  ===================================================
+
+Element latency (scripts/check_latency.tcl)
+-------------------------------------------
+
+==============================================  ==============================================
+Bad input                                       Result
+==============================================  ==============================================
+``--limit 14``                                  element 0.0 takes 15 cycles, over the limit of 14
+RTL with two more registers before result_port  maximum 17 cycles, fails at the limit of 16
+A case with only a refused job                  has no result to measure
+``--case nosuch``                               cannot read the file
+``--timeout 2``                                 timed out
+iverilog missing from PATH                      iverilog is not on PATH
+==============================================  ==============================================
+
+Four-state reset (scripts/check_four_state.tcl)
+-----------------------------------------------
+
+==============================================  ==============================================
+Bad input                                       Result
+==============================================  ==============================================
+RTL without the res_valid reset                 res_valid unknown in and just after reset
+STATUS bit without a reset                      cfg_rdata unknown while cfg_ack is 1
+Link with a third stage                         link_e_out unknown in cycle 2
+RTL with a syntax error                         compile exits with status 2
+==============================================  ==============================================
+
+Reference model and cases
+-------------------------
+
+Forty-three one-line breakages of the model (digit bias and order, the
+subnormal shift, rounding of X, a Gauss product's sign, pair weights, the
+merge's zero rules and shift, rounding ties, underflow, the NaN payload, the
+beat layout) each failed at least one model test, and every test failed on
+at least one breakage. ``model/gen_cases.py --check`` failed on a changed
+byte, on a missing and an extra file, and on a missing folder.
+
+The flow's own checks are in the flow checks' and floorplan check's
+bad-input records.
