@@ -8,8 +8,17 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 
 .PHONY: test model cases function checks flow-ci place signoff clean
 
-# Continuous integration
-test: model cases function checks flow-ci
+# Continuous integration: every step runs, and the count of passed and
+# failed steps closes the output
+CI_STEPS = model cases function checks flow-ci
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Reference model tests
 model:
