@@ -6,7 +6,7 @@ SHELL = /bin/bash
 NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 
-.PHONY: test model cases function checks flow-ci place signoff clean
+.PHONY: test model cases function checks flow-ci place final signoff clean
 
 # Continuous integration: every step runs, and the count of passed and
 # failed steps closes the output
@@ -46,6 +46,25 @@ flow-ci:
 # Every level through global placement
 place:
 	$(FLOW) place
+
+# Every level rebuilt to GDS, with the partitions' views
+final:
+	$(FLOW) final
+
+# Every level signed off, then the project's own checks on the final layouts
+LEVELS = zgemm_engine zgemm_combiner zgemm_tile
+signoff: final
+	@failed=0; \
+	for level in $(LEVELS); do \
+	    mkdir -p build/flow/$$level/logs; \
+	    signoff run signoff/$$level.toml -j $(NUM_CORES) 2>&1 | tee build/flow/$$level/logs/signoff.log || failed=1; \
+	done; \
+	tclsh scripts/check_scan.tcl || failed=1; \
+	tclsh scripts/check_flat_timing.tcl || failed=1; \
+	tclsh scripts/check_targets.tcl --stage final || failed=1; \
+	tclsh scripts/check_latency.tcl || failed=1; \
+	tclsh scripts/check_four_state.tcl || failed=1; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/ci build/flow build/signoff

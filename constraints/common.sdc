@@ -14,6 +14,10 @@ foreach macro $typical_only_macros {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# Drivers and loads, clocks included
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads, clocks included. The flow leaves the drivers out when
+# it writes a partition's timing views, because the model would count the
+# driver's delay into every arc.
+if {![info exists ::partition_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]

@@ -52,12 +52,28 @@ set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wda
 set_output_delay {*}$cfg -max $cfg_budget [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
-# Scan and test ports, timed against clk_core until the chains are stitched
+# Test pins
 set test_budget [expr {0.2 * $core_period}]
-set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max $test_budget [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+
+# Scan chains. Bit 26 carries the top's clk_cfg chain and every other bit
+# a clk_core chain, of the partitions or of the top.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 26} {incr bit} {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max $test_budget [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max $test_budget [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set cfg_test_budget [expr {0.2 * $cfg_period}]
+set_input_delay {*}$cfg -max $cfg_test_budget [get_ports {scan_in[26]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[26]}]
+set_output_delay {*}$cfg -max $cfg_test_budget [get_ports {scan_out[26]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[26]}]
 
 # Resets
 # rst_core_n and rst_cfg_n are asynchronous and reach only the reset

@@ -6,23 +6,28 @@ SHELL = /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PARTITIONS = zgemm_engine zgemm_combiner
 LEVELS = $(PARTITIONS) zgemm_tile
-STAGES = synth floorplan tapcell pdn place abstract
+STAGES = synth floorplan tapcell pdn place cts route final gds abstract
 
 NUM_CORES ?= 8
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/level.mk NUM_CORES=$(NUM_CORES)
 
-.PHONY: all place synth early ci ci-place check
+.PHONY: all place synth final early ci ci-place check
 all: place
 
 # Stage targets such as place-zgemm_engine
 $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval .PHONY: $(stage)-$(level))))
 $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; +$$(LEVEL_MAKE) LEVEL=$(level) $(stage))))
 
-# The top places against abstracts of the placed partitions
-floorplan-zgemm_tile tapcell-zgemm_tile pdn-zgemm_tile place-zgemm_tile: abstract-zgemm_engine abstract-zgemm_combiner
+# The top is built against the views of the routed partitions, and its
+# layout holds their GDS
+$(addsuffix -zgemm_tile,floorplan tapcell pdn place cts route final): abstract-zgemm_engine abstract-zgemm_combiner
+gds-zgemm_tile: gds-zgemm_engine gds-zgemm_combiner
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
+
+# Every level to GDS, with the partitions' views
+final: $(addprefix gds-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
 
 # Floorplan and settings check of each placed level
 .PHONY: $(addprefix check-,$(LEVELS))

@@ -1,22 +1,28 @@
-# Partition abstract for the top
+# Partition views for the top
 
 source flow/load.tcl
-load_stage $build/3_place.odb
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+    utl::error FLW 110 "the views need a session with one corner, not $corner"
+}
+
+# Read the routed partition with its extracted parasitics
+read_db $build/6_final.odb
+read_spef -corner $corner $build/6_final.spef
+
+# Read the constraints without the input drivers, because the timing model
+# would count a driver's delay into every arc
+set ::clock_tree_built 1
+set ::partition_view 1
+read_constraints $::env(SDC_FILE)
 
 # Physical view: pins, supply straps and a blockage over every layer the
 # partition uses, so that the top routes only above M5 there
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    puts "abstract: wrote $build/$level.lef"
+}
 
-# Build a provisional clock tree in this session only, because the
-# placed partition's bare clock net would give the model an insertion
-# delay of half a period. The database keeps no trace of it.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -sink_clustering_enable \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Timing view of the slow corner, on placement parasitics. Note that it
-# counts the clock port's driver into every arc.
-write_timing_model -scene slow -library_name ${level}_slow -cell_name $level $build/${level}_slow.lib
-puts "abstract: wrote $build/$level.lef and $build/${level}_slow.lib"
+# Timing view of this corner
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+puts "abstract: wrote $build/${level}_$corner.lib"

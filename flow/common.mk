@@ -28,12 +28,29 @@ export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(nam
 export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Analysis corners
+# Analysis corners. The typical one serves the partition views only.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
+
+# Clock tree
+export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export CTS_EARLY_LEAF = 15
+
+# Timing repair margins, in ps. Hold keeps 5 ps for the difference
+# between a partition timed alone and timed flat in the tile.
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 5
+
+# Global routing keeps a quarter of each layer's tracks free
+export ROUTING_ADJUSTMENT = 0.25

@@ -1,7 +1,8 @@
 # Final stage
 
 source flow/load.tcl
-load_stage $build/5_route.odb
+read_db $build/5_eco.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Write the database and the DEF first, because extraction drops the
@@ -11,15 +12,19 @@ save_stage 6_final
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# Extract with the platform's rules, one set for both corners
+# Extract with the platform's rules, one set for both corners, and read
+# the constraints once the tree's delays are known
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 
 # Figures of the routed level
 report_clock_tree "final"
+report_block_clocks "final"
 report_figures "final"
 report_level_figures
 set report $build/reports/6_final.rpt

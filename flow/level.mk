@@ -16,6 +16,8 @@ NUM_CORES ?= 8
 export NUM_CORES
 export BUILD_DIR = $(ROOT)/build/flow/$(LEVEL)
 B := $(BUILD_DIR)
+VIEW_CORNERS = slow fast typical
+PICTURE_WIDTH = 800
 
 # Run ORFS in a clean environment, so that the lists this file exports are not appended twice
 ORFS = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$(PDK_ROOT)" TMPDIR=/tmp \
@@ -28,7 +30,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 TIME = env time -f '$(LEVEL) $@: %e s, %M kB peak'
 
 SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(LEVEL)/config.mk
-CONSTRAINTS = $(sort $(wildcard $(ROOT)/constraints/*.sdc))
+CONSTRAINTS = $(ROOT)/constraints/common.sdc $(sort $(wildcard $(ROOT)/constraints/$(LEVEL).*.sdc)) \
+	$(if $(BLOCK_LEFS),$(ROOT)/constraints/$(LEVEL).sdc,$(ROOT)/constraints/partition.sdc)
 LOAD = $(FLOW_DIR)/load.tcl
 
 # Hash the inputs of a stage and replace its stamp only when a hash
@@ -44,13 +47,18 @@ define openroad_stage
 	cd $(ROOT) && $(TIME) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(B)/logs/$(2).log
 endef
 
-.PHONY: synth floorplan tapcell pdn place abstract check FORCE
+.PHONY: synth floorplan tapcell pdn place cts route eco final gds abstract check FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 tapcell: $(B)/2_tapcell.odb
 pdn: $(B)/2_pdn.odb
 place: $(B)/3_place.odb
-abstract: $(B)/$(LEVEL).lef $(B)/$(LEVEL)_slow.lib
+cts: $(B)/4_cts.odb
+route: $(B)/5_route.odb
+eco: $(B)/5_eco.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+abstract: $(B)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(LEVEL)_$(corner).lib)
 
 # Synthesis: ORFS reduces the RTL to the modules under this level first,
 # and only a change in that reduced design reruns the mapping
@@ -89,19 +97,74 @@ $(B)/2_pdn.stamp: $(B)/2_tapcell.stamp $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(PDN_GRI
 $(B)/2_pdn.odb: $(B)/2_pdn.stamp | $(B)/2_tapcell.odb
 	$(call openroad_stage,pdn,2_pdn)
 
-$(B)/3_place.stamp: $(B)/2_pdn.stamp $(CONSTRAINTS) $(LOAD) $(FLOW_DIR)/place.tcl FORCE
+$(B)/3_place.stamp: $(B)/2_pdn.stamp $(CONSTRAINTS) $(LOAD) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl FORCE
 	$(stamp)
 
 $(B)/3_place.odb: $(B)/3_place.stamp | $(B)/2_pdn.odb
 	$(call openroad_stage,place,3_place)
 
-# Abstract of a placed partition for the top
-$(B)/abstract.stamp: $(B)/3_place.stamp $(FLOW_DIR)/abstract.tcl FORCE
+# Clock tree, routing and the final database
+$(B)/4_cts.stamp: $(B)/3_place.stamp $(FLOW_DIR)/cts.tcl FORCE
 	$(stamp)
 
-$(B)/$(LEVEL).lef $(B)/$(LEVEL)_slow.lib &: $(B)/abstract.stamp | $(B)/3_place.odb
-	$(call openroad_stage,abstract,abstract)
+$(B)/4_cts.odb: $(B)/4_cts.stamp | $(B)/3_place.odb
+	$(call openroad_stage,cts,4_cts)
+
+$(B)/5_route.stamp: $(B)/4_cts.stamp $(FLOW_DIR)/route.tcl FORCE
+	$(stamp)
+
+$(B)/5_route.odb: $(B)/5_route.stamp | $(B)/4_cts.odb
+	$(call openroad_stage,route,5_route)
+
+$(B)/5_eco.stamp: $(B)/5_route.stamp $(FLOW_DIR)/eco.tcl FORCE
+	$(stamp)
+
+$(B)/5_eco.odb: $(B)/5_eco.stamp | $(B)/5_route.odb
+	$(call openroad_stage,eco,5_eco)
+
+$(B)/6_final.stamp: $(B)/5_eco.stamp $(FLOW_DIR)/final.tcl FORCE
+	$(stamp)
+
+$(B)/6_final.odb: $(B)/6_final.stamp | $(B)/5_eco.odb
+	$(call openroad_stage,final,6_final)
+
+# Timing of the routed level in scan shift
+.PHONY: shift-report
+shift-report: $(B)/6_final.odb
+	cd $(ROOT) && MODE_SDC=$(ROOT)/constraints/$(LEVEL).shift.sdc $(OPENROAD) flow/mode_report.tcl 2>&1 | tee $(B)/logs/6_final_shift.log
+
+# Stream the routed level with the kit's cells, and the partitions' own
+# GDS at the top. The kit macros have no layout.
+$(B)/klayout.lyt: $(KLAYOUT_TECH_FILE) $(SETTINGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
+		--lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(BLOCK_LEFS) --reference-dir $(B)
+
+$(B)/6_final.gds: $(B)/6_final.stamp $(B)/klayout.lyt $(BLOCK_GDS) | $(B)/6_final.odb
+	@echo "$(LEVEL): streaming the layout"
+	cd $(B) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TIME) klayout -zz -rd design_name=$(LEVEL) \
+		-rd in_def=$(B)/6_final.def -rd in_files="$(GDS_FILES) $(BLOCK_GDS)" -rd seal_file= \
+		-rd out_file=$(B)/6_final.tmp.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/6_gds.log
+	@! grep -q '^\[ERROR\]' $(B)/logs/6_gds.log
+	mv $(B)/6_final.tmp.gds $@
+
+# Views of a routed partition for the top: the LEF, and a timing model
+# for each corner, each written in a session that holds that corner only
+$(B)/abstract.stamp: $(B)/6_final.stamp $(FLOW_DIR)/abstract.tcl FORCE
+	$(stamp)
+
+$(B)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(LEVEL)_$(corner).lib) &: $(B)/abstract.stamp | $(B)/6_final.odb
+	@echo "$(LEVEL): writing the views"
+	cd $(ROOT) && $(foreach corner,$(VIEW_CORNERS),CORNERS=$(corner) $(TIME) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(B)/logs/abstract_$(corner).log &&) true
 
 # Floorplan and settings check of the placed level
 check: $(B)/3_place.odb
 	cd $(ROOT) && $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
+
+# Layout picture for the documents
+.PHONY: picture
+picture: $(ROOT)/doc/images/$(LEVEL).png
+$(ROOT)/doc/images/$(LEVEL).png: $(B)/6_final.gds $(FLOW_DIR)/picture.py
+	@mkdir -p $(@D)
+	klayout -zz -rd gds=$< -rd png=$@ -rd size=$(PICTURE_WIDTH) \
+		-r $(FLOW_DIR)/picture.py

@@ -156,3 +156,40 @@ proc report_level_figures {} {
     puts [format "figures: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" [expr {100.0 * [dict get $counts R] / $cells}] \
         [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts SL] / $cells}]]
 }
+
+# Print the clock arrival inside each hardened partition, from the arrival
+# at its clock pin and the insertion delay that its timing view states
+proc report_block_clocks {label} {
+    if {![info exists ::env(BLOCK_LIBS)]} {
+        return
+    }
+    set insertion [dict create]
+    foreach lib $::env(BLOCK_LIBS) {
+        regexp {/([^/]+)_([a-z]+)\.lib$} $lib -> cell corner
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        foreach side {min max} {
+            set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+            if {[regexp $pattern $text -> value]} {
+                dict set insertion $cell $corner $side $value
+            }
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [[$inst getMaster] getName]
+        if {![dict exists $insertion $cell]} {
+            continue
+        }
+        set pin [sta::find_pin "[$inst getName]/clk_core"]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict for {corner sides} [dict get $insertion $cell] {
+            if {![dict exists $arrival clk_core $corner]} {
+                continue
+            }
+            set at_pin [sta::time_sta_ui [dict get $arrival clk_core $corner]]
+            set inside [expr {$at_pin + ([dict get $sides min] + [dict get $sides max]) / 2.0}]
+            puts [format "%s: %s at %s, clock pin %.1f ps, registers %.1f ps" $label [$inst getName] $corner $at_pin $inside]
+        }
+    }
+}

@@ -40,6 +40,10 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 report_setup "global placement"
 
+# Stitch the scan chains on the placed flops
+source flow/scan_stitch.tcl
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout, then legalize
 repair_design
 set_placement_padding -global -left 1 -right 1

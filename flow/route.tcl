@@ -1,14 +1,14 @@
 # Routing stage
 
 source flow/load.tcl
-load_stage $build/4_cts.odb
+load_stage $build/4_cts.odb placement
 set block [ord::get_db_block]
 set_dont_use $::env(FLOW_DONT_USE)
 
 # Global route
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -guide_file $build/5_route.guide -congestion_iterations 50 \
-    -congestion_report_file $build/reports/5_congestion.rpt -verbose
+    -congestion_report_file $build/reports/5_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_figures "global route"
 
@@ -45,9 +45,7 @@ check_placement
 
 # Detailed route
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $build/reports/5_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations router violations"
 

@@ -43,6 +43,33 @@ proc centre_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# Order flops by nearest neighbour, starting from a port
+proc nearest_order {flops port} {
+    upvar locations locations
+    lassign [centre_of [[[ord::get_db_block] findBTerm $port] getBBox]] x y
+    set order {}
+    set left $flops
+    while {[llength $left]} {
+        set best 0
+        set best_distance Inf
+        set position 0
+        foreach inst $left {
+            lassign [dict get $locations $inst] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $position
+            }
+            incr position
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $inst
+        lassign [dict get $locations $inst] x y
+    }
+    return $order
+}
+
 # Collect the scan flops by domain
 set domains [dict create]
 set locations [dict create]
@@ -164,31 +191,19 @@ dict for {domain bits} $plan {
             utl::error FLW 76 "chain $bit on $domain is empty"
         }
 
-        # Order the sector by nearest neighbour from the scan_in pin
-        lassign [centre_of [[$block findBTerm "scan_in\[$bit\]"] getBBox]] x y
+        # Order the sector so that the chain leaves its scan_in pin and
+        # returns to its scan_out pin: the half of lower angle by nearest
+        # neighbour outward from scan_in, the other half likewise from
+        # scan_out and then reversed
+        set middle [expr {[llength $group] / 2}]
+        set outward [nearest_order [lrange $group 0 [expr {$middle - 1}]] "scan_in\[$bit\]"]
+        set inward [nearest_order [lrange $group $middle end] "scan_out\[$bit\]"]
         set order {}
-        set left $group
-        while {[llength $left]} {
-            set best 0
-            set best_distance Inf
-            set position 0
-            foreach inst $left {
-                lassign [dict get $locations $inst] flop_x flop_y
-                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $position
-                }
-                incr position
-            }
-            set inst [lindex $left $best]
-            set left [lreplace $left $best $best]
+        foreach inst [concat $outward [lreverse $inward]] {
             lappend order $inst
             if {[dict exists $partner $inst]} {
-                set inst [dict get $partner $inst]
-                lappend order $inst
+                lappend order [dict get $partner $inst]
             }
-            lassign [dict get $locations $inst] x y
         }
         if {[llength $order] > $max_length} {
             utl::error FLW 77 "chain $bit on $domain holds [llength $order] flops"
@@ -254,10 +269,10 @@ dict for {domain bits} $plan {
 
         # Every flop inverts, since SDFH has only QN
         set length [llength $order]
-        puts $report [join [list $bit $domain $length [expr {$length % 2}] \
-            [[lindex $order 0] getName] [[lindex $order end] getName]] "\t"]
-        puts [format "scan: chain %d on %s, %d flops from %s to %s" $bit $domain $length \
-            [[lindex $order 0] getName] [[lindex $order end] getName]]
+        set first [string map {\\ {}} [[lindex $order 0] getName]]
+        set last [string map {\\ {}} [[lindex $order end] getName]]
+        puts $report [join [list $bit $domain $length [expr {$length % 2}] $first $last] "\t"]
+        puts [format "scan: chain %d on %s, %d flops from %s to %s" $bit $domain $length $first $last]
     }
 }
 close $report

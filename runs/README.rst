@@ -1,35 +1,52 @@
 Flow runs
 =========
 
-Each row is a run that decided something about the flow. Every run stops
-at placement, so setup is the only slack measured. It is read at the slow
-corner on placement parasitics with ideal clocks, 28 ps of uncertainty and
-5% derates. Hold, routing overflow and DRC have no figures until the clock
-tree and the router run. Area counts standard cells and macros, and at the
-top the partitions as well.
+Each row is a run that decided something about the flow. Rows at
+placement read setup at the slow corner on placement parasitics with ideal
+clocks, 28 ps of uncertainty and 5% derates. Rows from the clock tree on
+read both corners with the tree propagated, and routed rows read the
+flow's own extraction. The hold column gives the worse of the two corners.
+Area counts standard cells and macros, and at the top the partitions as
+well.
 
-The top is timed against abstracts of the placed partitions, so its figures
-at the partition pins are estimates. The kit macros have a typical view
-only, which the constraints derate by 10%.
+The top is timed against views of the partitions, so its figures at the
+partition pins are estimates. The kit macros have a typical view only,
+which the constraints derate by 10%.
 
-================================  ==============  =========  ========  ========  ====  ========  ===  ===========
-Record                            Level           Stage      WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
-================================  ==============  =========  ========  ========  ====  ========  ===  ===========
-`engine_threshold_mix`_ (before)  zgemm_engine    placed     -7.0      -15.1     --    --        --   3026
-`engine_threshold_mix`_ (after)   zgemm_engine    placed     -26.4     -76.9     --    --        --   3053
-`combiner_setup_repair`_ (before) zgemm_combiner  legalized  -60.3     -1864.4   --    --        --   7138
-`combiner_setup_repair`_ (after)  zgemm_combiner  placed     0.3       0.0       --    --        --   7138
-`tile_first_placement`_ (before)  zgemm_tile      placed     -7.9      -7.9      --    --        --   45386
-`tile_first_placement`_ (after)   zgemm_tile      placed     20.0      0.0       --    --        --   45296
-`current_placement`_              zgemm_engine    placed     1.7       0.0       --    --        --   3053
-`current_placement`_              zgemm_combiner  placed     0.4       0.0       --    --        --   6154
-`current_placement`_              zgemm_tile      placed     20.0      0.0       --    --        --   45296
-================================  ==============  =========  ========  ========  ====  ========  ===  ===========
+=================================  ==============  =========  ========  ========  =========  ========  ====  ==========
+Record                             Level           Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area (um2)
+=================================  ==============  =========  ========  ========  =========  ========  ====  ==========
+`engine_threshold_mix`_ (before)   zgemm_engine    placed     -7.0      -15.1     --         --        --    3026
+`engine_threshold_mix`_ (after)    zgemm_engine    placed     -26.4     -76.9     --         --        --    3053
+`combiner_setup_repair`_ (before)  zgemm_combiner  legalized  -60.3     -1864.4   --         --        --    7138
+`combiner_setup_repair`_ (after)   zgemm_combiner  placed     0.3       0.0       --         --        --    7138
+`tile_first_placement`_ (before)   zgemm_tile      placed     -7.9      -7.9      --         --        --    45386
+`tile_first_placement`_ (after)    zgemm_tile      placed     20.0      0.0       --         --        --    45296
+`placement_baseline`_              zgemm_engine    placed     1.7       0.0       --         --        --    3053
+`placement_baseline`_              zgemm_combiner  placed     0.4       0.0       --         --        --    6154
+`placement_baseline`_              zgemm_tile      placed     20.0      0.0       --         --        --    45296
+`partition_clock_tree`_ (before)   zgemm_combiner  tree       -33.3     -791.2    -37.5      --        --    --
+`partition_clock_tree`_ (after)    zgemm_combiner  tree       -28.9     -491.4    -47.5      --        --    --
+`partition_hold_budget`_ (before)  zgemm_combiner  repaired   0.1       0.0       -24.5      --        --    --
+`partition_hold_budget`_ (after)   zgemm_combiner  repaired   0.1       0.0       5.0        --        --    6239
+`engine_pin_access`_ (before)      zgemm_engine    routing    --        --        --         0         stop  --
+`partition_first_route`_           zgemm_engine    routed     1.9       0.0       -3.0       0         0     3112
+`partition_first_route`_           zgemm_combiner  routed     5.7       0.0       -0.5       0         0     6241
+`tile_first_clock_tree`_           zgemm_tile      tree       -342.2    -32182.1  -400.6     --        --    --
+=================================  ==============  =========  ========  ========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
 .. _combiner_setup_repair: combiner_setup_repair.rst
 .. _tile_first_placement: tile_first_placement.rst
-.. _current_placement: current_placement.rst
+.. _placement_baseline: placement_baseline.rst
+.. _partition_clock_tree: partition_clock_tree.rst
+.. _partition_hold_budget: partition_hold_budget.rst
+.. _engine_pin_access: engine_pin_access.rst
+.. _partition_first_route: partition_first_route.rst
+.. _tile_first_clock_tree: tile_first_clock_tree.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.
+
+The flow's own checks were seen to fail in the same way, as
+`flow_checks_bad_input <flow_checks_bad_input.rst>`_ records.

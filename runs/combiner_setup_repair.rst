@@ -33,7 +33,8 @@ SLVT share            0%          0.8%
 Area                  7138 um2    7138 um2
 ====================  ==========  ==========
 
-The zero test was passed on to the RTL owners. The combiner RTL has since
-shrunk to 21,781 cells, and it places at -18.9 ps before repair and +0.4 ps
-after. The repair runs before any clock tree, so its margin can shrink
-once clock skew is real.
+The zero test is a matter for the RTL, and the report of the worst paths
+before repair (``reports/3_place_unrepaired.rpt``) keeps such paths in
+view. The combiner RTL has since shrunk to 21,781 cells, and it places at
+-18.9 ps before repair and +0.4 ps after. The repair runs before any clock
+tree, so its margin can shrink once clock skew is real.

@@ -234,7 +234,8 @@ switch $level {
         set gap_ok 1
         foreach inst $files {
             set box [$inst getBBox]
-            if {![upright $inst] || [$box yMax] != [$core yMax]} {
+            # The flow lowers each file onto the M4 track grid, by less than a pitch
+            if {![upright $inst] || [$core yMax] - [$box yMax] >= round(0.048 * $dbu) || [$box yMax] > [$core yMax]} {
                 set row_ok 0
             }
             # Nothing but cells within 7.5 um in front of the pin edge
@@ -266,7 +267,9 @@ switch $level {
         lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] west east
         set south_ok 1
         foreach inst $srams {
-            if {![upright $inst] || [[$inst getBBox] yMin] != [$core yMin]} {
+            # The flow raises each SRAM onto the M4 track grid, by less than a pitch
+            set offset [expr {[[$inst getBBox] yMin] - [$core yMin]}]
+            if {![upright $inst] || $offset < 0 || $offset >= round(0.048 * $dbu)} {
                 set south_ok 0
             }
         }

@@ -32,6 +32,12 @@ reason = "scan chains are stitched after placement by the flow's scan script"
 # Hardened partitions
 [[macro]]
 name = "zgemm_engine"
+lef = "build/flow/zgemm_engine/zgemm_engine.lef"
+gds = "build/flow/zgemm_engine/6_final.gds"
+lib = { slow = "build/flow/zgemm_engine/zgemm_engine_slow.lib", typical = "build/flow/zgemm_engine/zgemm_engine_typical.lib", fast = "build/flow/zgemm_engine/zgemm_engine_fast.lib" }
 
 [[macro]]
 name = "zgemm_combiner"
+lef = "build/flow/zgemm_combiner/zgemm_combiner.lef"
+gds = "build/flow/zgemm_combiner/6_final.gds"
+lib = { slow = "build/flow/zgemm_combiner/zgemm_combiner_slow.lib", typical = "build/flow/zgemm_combiner/zgemm_combiner_typical.lib", fast = "build/flow/zgemm_combiner/zgemm_combiner_fast.lib" }

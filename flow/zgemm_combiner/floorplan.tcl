@@ -26,12 +26,16 @@ if {[llength $srams] != 2} {
     utl::error FLW 30 "expected 2 SRAMs, found [llength $srams]"
 }
 
+# Put the SRAMs on the M4 track grid, because their pins lie on M4 at the
+# track pitch and would otherwise fall between two tracks
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set y [expr {([$core yMin] + $m4_pitch - 1) / $m4_pitch * $m4_pitch}]
 lassign $srams west east
 $west setOrient MY
-$west setLocation [$core xMin] [$core yMin]
+$west setLocation [$core xMin] $y
 $west setPlacementStatus FIRM
 $east setOrient R0
-$east setLocation [expr {[$core xMax] - [[$east getMaster] getWidth]}] [$core yMin]
+$east setLocation [expr {[$core xMax] - [[$east getMaster] getWidth]}] $y
 $east setPlacementStatus FIRM
 
 # Ports: the term pins start above the SRAMs, which block M1 to M4 below

@@ -14,5 +14,8 @@ export MAX_ROUTING_LAYER = M5
 # Power grid
 export PDN_GRID = grid_partition.tcl
 
+# Scan chains by clock domain and scan port bits
+export SCAN_CHAINS = clk_core:0-2
+
 # Global placement
 export PLACE_DENSITY = 0.62

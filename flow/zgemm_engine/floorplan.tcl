@@ -26,11 +26,15 @@ if {[llength $files] != 4} {
     utl::error FLW 30 "expected 4 register files, found [llength $files]"
 }
 
+# Put the files on the M4 track grid. Their pins lie on M4 at the track
+# pitch, and a file placed off the grid leaves the pins beside its own M4
+# supply stripes without a legal way out (DRT-0255).
+set m4_pitch [expr {round(0.048 * $dbu)}]
 set gap [expr {round(8.0 * $dbu)}]
 set x [$core xMin]
 foreach inst $files {
     set master [$inst getMaster]
-    set y [expr {[$core yMax] - [$master getHeight]}]
+    set y [expr {([$core yMax] - [$master getHeight]) / $m4_pitch * $m4_pitch}]
     $inst setOrient MY
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM

@@ -6,10 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Synthesis keeps the partitions as black boxes
 export SYNTH_BLACKBOXES = zgemm_engine zgemm_combiner
 
-# Abstracts of the placed partitions
+# Views and layouts of the routed partitions
 PARTITIONS = zgemm_engine zgemm_combiner
 export BLOCK_LEFS = $(foreach name,$(PARTITIONS),$(ROOT)/build/flow/$(name)/$(name).lef)
-export BLOCK_LIBS = $(foreach name,$(PARTITIONS),$(ROOT)/build/flow/$(name)/$(name)_slow.lib)
+export BLOCK_LIBS = $(foreach name,$(PARTITIONS),$(foreach corner,slow fast,$(ROOT)/build/flow/$(name)/$(name)_$(corner).lib))
+export BLOCK_GDS = $(foreach name,$(PARTITIONS),$(ROOT)/build/flow/$(name)/6_final.gds)
 
 # Floorplan, in um
 export CORE_MARGIN = 1.08
@@ -26,10 +27,12 @@ export MAX_ROUTING_LAYER = M7
 # Power grid
 export PDN_GRID = grid_top.tcl
 
+# Scan chains by clock domain and scan port bits. The partitions own bits
+# 0 to 16.
+export SCAN_CHAINS = clk_core:17-25 clk_cfg:26
+
 # Global placement
 export PLACE_DENSITY = 0.65
 
-# Setup checks: the resets are bounded by a maximum delay only, and the
-# partitions' scan outputs have no timing arc until the chains are stitched
+# Setup checks: the resets are bounded by a maximum delay only
 export ASYNC_INPUTS = rst_core_n rst_cfg_n
-export UNTIMED_SCAN_OUTPUTS = scan_out*
