@@ -6,7 +6,7 @@ SHELL = /bin/bash
 NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 
-.PHONY: test model cases function checks flow-ci place final signoff clean
+.PHONY: test model cases views function checks flow-ci place final signoff clean
 
 # Continuous integration: every step runs, and the count of passed and
 # failed steps closes the output
@@ -28,8 +28,12 @@ model:
 cases:
 	python3 model/gen_cases.py --check
 
+# Macro views for power without the kit's placeholder clock energy
+views:
+	tclsh scripts/macro_power_views.tcl build/views
+
 # Lock, design description, bench runs and mutants of the RTL
-function:
+function: views
 	mkdir -p build/ci
 	signoff run signoff/zgemm_tile.toml --only lock,design,bench,mutants --out build/ci/function -j $(NUM_CORES) 2>&1 | tee build/ci/function.log
 	tail -1 build/ci/function.log | grep -q '^SIGNOFF PARTIAL'
@@ -53,7 +57,7 @@ final:
 
 # Every level signed off, then the project's own checks on the final layouts
 LEVELS = zgemm_engine zgemm_combiner zgemm_tile
-signoff: final
+signoff: final views
 	@failed=0; \
 	for level in $(LEVELS); do \
 	    mkdir -p build/flow/$$level/logs; \

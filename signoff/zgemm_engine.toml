@@ -17,6 +17,9 @@ sdc = ["constraints/zgemm_engine.shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+# Run-time copy without the placeholder clock energy, so that power.macro_mw
+# counts the macro power once
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -28,6 +31,9 @@ reason = "scan chains are stitched after placement by the flow's scan script"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+# Run-time copy without the placeholder clock energy, so that power.macro_mw
+# counts the macro power once
+lib = { typical = "build/views/fakeram7_64x256.lib" }
 
 # Partition port budgets: the partition keeps 20% of the period for its side
 # of a boundary path, so the outside gets 80% in the functional mode. The

@@ -18,10 +18,16 @@ sdc = ["constraints/zgemm_tile.shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+# Run-time copy without the placeholder clock energy, so that power.macro_mw
+# counts the macro power once
+lib = { typical = "build/views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+# Run-time copy without the placeholder clock energy, so that power.macro_mw
+# counts the macro power once
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
