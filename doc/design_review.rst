@@ -118,7 +118,7 @@ Review of the plan
      - The files stand in one row along the engine's north or south edge,
        away from the ports, each pin edge facing an 8 um gap to the lanes.
      - engine global route and floorplan check
-     - planned
+     - passed
    * - 11
      - The fakeram Liberty charges 1.345 pJ an edge, 2.9 to 5.9 mW a macro
        at 1.067 GHz, on top of the 3 or 2 mW that power.macro_mw adds.
@@ -127,7 +127,7 @@ Review of the plan
        energy, and the drop split is checked again from the first measured
        current.
      - signoff power and ir at each level
-     - planned
+     - passed on the engine (four files at 12.6 mW in all), planned elsewhere
    * - 12
      - The link alone needs 2,176 flops, 2,176 port buffers and about 1,088
        repeaters, and the slicers about 4,800 cells, so the top lands near
