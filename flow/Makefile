@@ -49,8 +49,9 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)-$$*
 early: $(addprefix early-,$(LEVELS))
 
 # Continuous integration: the combiner through global placement with its
-# floorplan check, and the early sign-off of every level, the engine and
-# the top on their netlists
+# floorplan check, and the early sign-off of every level. The engine is
+# placed too, because its scan exceptions match paths only once its chains
+# are stitched; the top is judged on its netlist.
 ci-place: check-zgemm_combiner
 ci: ci-place
-	+$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile early EARLY_zgemm_engine=synth NUM_CORES=$(NUM_CORES)
+	+$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile early NUM_CORES=$(NUM_CORES)
