@@ -40,11 +40,80 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 estimate_parasitics -placement
 report_setup "global placement"
 
+# Pull each input's port register to within 15 um of its input buffer,
+# along the line to where placement put it. A far register takes a long
+# wire on its input path and a late leaf of the clock tree, which leaves
+# neither setup nor hold a window against the port budgets.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {15 * $dbu}]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    foreach buffer_iterm [$net getITerms] {
+        set buffer [$buffer_iterm getInst]
+        set output [$buffer findITerm Y]
+        if {![string match BUF* [[$buffer getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        foreach iterm [[$output getNet] getITerms] {
+            set register [$iterm getInst]
+            if {![[$register getMaster] isSequential] || [[$iterm getMTerm] getName] ne "D"} {
+                continue
+            }
+            lassign [$register getLocation] x y
+            set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+            if {$distance > $reach} {
+                set scale [expr {double($reach) / $distance}]
+                $register setLocation [expr {round($buffer_x + ($x - $buffer_x) * $scale)}] \
+                    [expr {round($buffer_y + ($y - $buffer_y) * $scale)}]
+                incr moved
+            }
+        }
+    }
+}
+puts "place: $moved port registers moved to their pins"
+
+# Put each macro pin's tie cell back beside its pin. Global placement keeps
+# out of the soft blockages in front of the pin edges and drew most of
+# these cells more than 10 um away, so their wires crossed the macros,
+# where no horizontal track is free, and overflowed global routing.
+set ties 0
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                lassign [$load getAvgXY] found x y
+                $inst setLocation [expr {round($x)}] [expr {round($y)}]
+                incr ties
+            }
+        }
+    }
+}
+puts "place: $ties tie cells moved to their macro pins"
+
 # Stitch the scan chains on the placed flops
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then legalize. The test inputs are
+# released from their case analysis for this repair only, because repair
+# skips a constant net, and scan_en drives every scan flop and clock gate.
+# Later repairs skip these nets again, so their trees keep a quarter of
+# the limits. The flow times functional mode, where both are held at 0.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 25 -cap_margin 25
+set_case_analysis 0 $test_ports
 repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement

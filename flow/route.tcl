@@ -5,7 +5,9 @@ load_stage $build/4_cts.odb placement
 set block [ord::get_db_block]
 set_dont_use $::env(FLOW_DONT_USE)
 
-# Global route
+# Global route. The router writes a congestion report only when it finds
+# congestion, so the last run's report is removed first.
+file delete -force $build/reports/5_congestion.rpt
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -guide_file $build/5_route.guide -congestion_iterations 50 \
     -congestion_report_file $build/reports/5_congestion.rpt -allow_congestion -verbose
@@ -31,8 +33,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
 detailed_placement
 check_placement
+# The incremental route has none of the first route's extra iterations
+# and can end on a few congested places that those had cleared. They are
+# left to the detailed router, and the stage fails on any violation that
+# it leaves.
 global_route -start_incremental
-global_route -end_incremental -guide_file $build/5_route.guide
+global_route -end_incremental -guide_file $build/5_route.guide -allow_congestion
 estimate_parasitics -global_routing
 report_figures "repaired at global route"
 save_stage 5_global_route

@@ -33,6 +33,9 @@ Record                             Level           Stage      WNS (ps)  TNS (ps)
 `partition_first_route`_           zgemm_engine    routed     1.9       0.0       -3.0       0         0     3112
 `partition_first_route`_           zgemm_combiner  routed     5.7       0.0       -0.5       0         0     6241
 `tile_first_clock_tree`_           zgemm_tile      tree       -342.2    -32182.1  -400.6     --        --    --
+`partition_eco_wires`_             zgemm_combiner  eco        5.7       0.0       -0.5       --        --    6241
+`partition_second_route`_          zgemm_engine    routed     3.8       0.0       1.1        0         0     3118
+`partition_second_route`_          zgemm_combiner  global     0.2       0.0       5.1        0         --    --
 =================================  ==============  =========  ========  ========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -44,6 +47,8 @@ Record                             Level           Stage      WNS (ps)  TNS (ps)
 .. _engine_pin_access: engine_pin_access.rst
 .. _partition_first_route: partition_first_route.rst
 .. _tile_first_clock_tree: tile_first_clock_tree.rst
+.. _partition_eco_wires: partition_eco_wires.rst
+.. _partition_second_route: partition_second_route.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.
