@@ -36,6 +36,9 @@ Record                             Level           Stage      WNS (ps)  TNS (ps)
 `partition_eco_wires`_             zgemm_combiner  eco        5.7       0.0       -0.5       --        --    6241
 `partition_second_route`_          zgemm_engine    routed     3.8       0.0       1.1        0         0     3118
 `partition_second_route`_          zgemm_combiner  global     0.2       0.0       5.1        0         --    --
+`signoff_first_pass`_              zgemm_engine    sign-off   -5.7      -20.7     1.1        --        0     --
+`signoff_first_pass`_              zgemm_combiner  sign-off   5.7       0.0       -0.5       --        784   --
+`engine_signoff_second_route`_     zgemm_engine    sign-off   4.0       0.0       1.1        --        0     --
 =================================  ==============  =========  ========  ========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -49,9 +52,16 @@ Record                             Level           Stage      WNS (ps)  TNS (ps)
 .. _tile_first_clock_tree: tile_first_clock_tree.rst
 .. _partition_eco_wires: partition_eco_wires.rst
 .. _partition_second_route: partition_second_route.rst
+.. _signoff_first_pass: signoff_first_pass.rst
+.. _engine_signoff_second_route: engine_signoff_second_route.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.
 
 The flow's own checks were seen to fail in the same way, as
-`flow_checks_bad_input <flow_checks_bad_input.rst>`_ records.
+`flow_checks_bad_input <flow_checks_bad_input.rst>`_ records, and so were
+the project's other checks, as
+`own_checks_bad_input <own_checks_bad_input.rst>`_ records. The cell counts
+of the first synthesis are in `first_synthesis <first_synthesis.rst>`_.
+Sign-off rows read the whole ``signoff run`` of the level, and their DRC
+column counts the KLayout deck's markers beyond a stock block's.

@@ -102,9 +102,10 @@ a detailed route can add, or a slew margin in the route stage's repair.
 
 The combiner reached global routing without overflow and met setup and
 hold there (+0.2 ps setup at the slow corner, +5.1 ps hold at the fast
-corner). Its detailed route was cut off twice, once by an edit of the
-route script while it ran, which the running session read part-way, and
-the last run did not finish in the time available. Its sign-off therefore
-still stands at the first route, and its hold miss of 0.5 ps at the fast
-corner is unchecked.
+corner). Its detailed route was restarted after each change to the
+scripts, and one run broke because the route script was edited while it
+ran. OpenROAD reads a script as it goes, so a flow script must never be
+edited under a running stage. The last run was stopped in detailed
+routing at 233 violations, so the combiner's sign-off still stands at the
+first route, and its hold miss of 0.5 ps at the fast corner is unchecked.
 
