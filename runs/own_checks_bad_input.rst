@@ -58,3 +58,20 @@ byte, on a missing and an extra file, and on a missing folder.
 
 The flow's own checks are in the flow checks' and floorplan check's
 bad-input records.
+
+Mutants that survive
+--------------------
+
+The sign-off mutant check catches 30 of 30 mutants over all modules and 15
+of 20 in control logic. The five control survivors were each run against
+the whole bench and change nothing that a legal stimulus shows at the ports.
+
+======  ================================================  ==================================================
+Mutant  Change                                            Why no port shows it
+======  ================================================  ==================================================
+92      engine 1's registered reset stuck inactive        its valid and tags are unconnected at the top, and the combiner samples engine 1's sums only with engine 0's valid
+100     engine 0's term_valid reset stuck inactive        the combiner's input register is still in reset when the stale valid arrives, since the reset synchronizer holds for two edges
+96      op_ready one cycle later after a start            the core takes the start about 10 cycles before the START acknowledge returns, and no specified figure bounds that delay
+99      staging room ignores a bank reservation           it would need three slicer reads of one bank in a row, and the slicer frames never reserve a bank more than two cycles running
+101     partial-sum word written on the last pass too     the extra write is overwritten by the element's first pass of the next job before any read
+======  ================================================  ==================================================
