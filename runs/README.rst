@@ -63,5 +63,7 @@ The flow's own checks were seen to fail in the same way, as
 the project's other checks, as
 `own_checks_bad_input <own_checks_bad_input.rst>`_ records. The cell counts
 of the first synthesis are in `first_synthesis <first_synthesis.rst>`_.
-Sign-off rows read the whole ``signoff run`` of the level, and their DRC
+The file signoff.csv holds the sign-off figures that the record check
+compares, as ``signoff run --record`` writes them. Sign-off rows read the
+whole ``signoff run`` of the level, and their DRC
 column counts the KLayout deck's markers beyond a stock block's.
