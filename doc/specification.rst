@@ -450,13 +450,21 @@ combiner    22,815  3,154            2 x 1,556 = 3,112  47.5%        13,269     
 At the specification's utilizations the engine needs a core of 5,773 um²
 and the combiner one of 13,622 um². With the same aspect ratios and 1.08 um
 margins, the engine becomes 80.9 x 75.4 um and the combiner 134.2 x 105.3
-um. Two engines, the 11.88 um channel between them and the 3.2 um margins to
-the die edges give a height of 169.3 um, so the 2:1 outline is 338.5 x
-169.3 um. Its width holds the two engine columns, the combiner, two
-channels and two link strips of 8.6 um (337.0 um), and the centre column
-holds the south strip, the combiner and the staging SRAMs with 2 um to
-spare. The layouts of the first full pass keep the earlier outline of
-331.56 x 165.78 um, where the engine routed 3.5 points above its 54%.
+um. The centre region above the combiner holds the staging SRAMs (3,112 um²)
+and the top's own cells, about 4,500 um² after the clock tree and repair
+besides the 900 um² of link flops in the link strips. A centre region of 68
+um from the combiner to the north edge holds them at about 55% of its free
+rows. With the south strip of 6 um the height becomes 179.3 um, so the 2:1
+outline is 358.6 x 179.3 um. Two engines and their channel take 162.7 um of
+that height, and its width leaves link strips of 19.4 um beside the two
+engine columns, the combiner and two channels of 11.88 um.
+
+An outline from the partitions alone (338.5 x 169.3 um) leaves the top's
+cells no room in the centre region. Placement then puts them into the
+channels, and the top's first global route overflowed on M6 over the
+combiner (runs/tile_first_route.rst and runs/tile_centre_region.rst). The
+layouts of the first full pass keep the partitions as routed, where the
+engine routed 3.5 points above its 54%, and a die of 356.40 x 178.20 um.
 
 Each engine has all its ports on its inner edge. Its four register files
 stand upright, because their supply pins are M4 stripes that the M5 straps

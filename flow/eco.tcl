@@ -109,6 +109,11 @@ if {[info exists ::env(ECO_ROUND)]} {
 
     remove_fillers
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+    if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
+        foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
     global_route -start_incremental
 
     # Buffer the far loads of each net: those within 5% of the slew limit,

@@ -9,20 +9,38 @@ set_dont_use $::env(FLOW_DONT_USE)
 # congestion, so the last run's report is removed first.
 file delete -force $build/reports/5_congestion.rpt
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -guide_file $build/5_route.guide -congestion_iterations 50 \
+
+# Keep fewer tracks free on the layers that only cross the partitions,
+# because no pin needs room there
+if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+set iterations 50
+if {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)]} {
+    set iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+}
+global_route -guide_file $build/5_route.guide -congestion_iterations $iterations \
     -congestion_report_file $build/reports/5_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_figures "global route"
 
-# Stop here on overflow, because the detailed router would not converge
+# Stop here on overflow, because the detailed router would not converge.
+# A level may leave a few congested places to the detailed router, whose
+# violations fail the stage later.
 set overflow 0
 if {[file exists $build/reports/5_congestion.rpt] && [file size $build/reports/5_congestion.rpt] > 0} {
     set file [open $build/reports/5_congestion.rpt]
     set overflow [llength [regexp -all -inline {violation type} [read $file]]]
     close $file
 }
-puts "route: global route overflow $overflow"
-if {$overflow} {
+set overflow_limit 0
+if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)]} {
+    set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
+}
+puts "route: global route overflow $overflow, limit $overflow_limit"
+if {$overflow > $overflow_limit} {
     save_stage 5_global_route
     utl::error FLW 100 "global route left $overflow congested places"
 }

@@ -44,6 +44,8 @@ Record                             Level           Stage      WNS (ps)  TNS (ps)
 `tile_clock_trunk`_ (before)       zgemm_tile      tree       -1688.8   -406634.3  -134.3     --        --    --
 `tile_clock_trunk`_ (after)        zgemm_tile      repaired   0.4       0.0        4.4        --        --    --
 `tile_first_route`_                zgemm_tile      global     --        --         --         134283    --    --
+`tile_centre_region`_ (before)     zgemm_tile      global     --        --         --         134283    --    --
+`tile_centre_region`_ (after)      zgemm_tile      global     --        --         --         897       --    --
 =================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -63,6 +65,7 @@ Record                             Level           Stage      WNS (ps)  TNS (ps)
 .. _engine_routed_eco: engine_routed_eco.rst
 .. _tile_clock_trunk: tile_clock_trunk.rst
 .. _tile_first_route: tile_first_route.rst
+.. _tile_centre_region: tile_centre_region.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.

@@ -19,10 +19,24 @@ export LINK_STRIP = 8
 export SOUTH_STRIP = 6
 export NORTH_STRIP = 5
 export SRAM_CLEARANCE = 4
-export SRAM_GAP = 10
+export SRAM_GAP = 40
+# Centre region from the combiner to the north die edge. It holds the
+# staging SRAMs and about 4,200 um2 of the top's cells after the clock
+# tree and repair, at about 55% of the free rows.
+export CENTRE_HEIGHT = 68
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Global routing keeps no track of M6 and M7 free, because it already
+# counts fewer than half of the M6 tracks over the partitions
+export ROUTING_LAYER_ADJUSTMENTS = M6 0 M7 0
+
+# Global routing stops after 15 extra iterations, which take about a
+# minute each here, and leaves at most 300 congested places to the detailed
+# router
+export ROUTE_CONGESTION_ITERATIONS = 15
+export ROUTE_OVERFLOW_LIMIT = 300
 
 # Power grid
 export PDN_GRID = grid_top.tcl

@@ -17,16 +17,18 @@ lassign [size_of [lindex $engines 0]] engine_width engine_height
 lassign [size_of $combiner] combiner_width combiner_height
 lassign [size_of [lindex $srams 0]] sram_width sram_height
 
-# Size the die from the partitions. The engines sit in the corners and the
-# combiner between them at the south, each channel between partitions is
-# exactly the planned width, and the link strips on the west and east
-# edges take what the 2:1 outline leaves over. The height must hold both
-# engines, and the combiner below the staging SRAMs.
+# Size the die from the partitions and the top's centre region. The
+# engines sit in the corners and the combiner between them at the south,
+# each channel between partitions is exactly the planned width, and the
+# link strips on the west and east edges take what the 2:1 outline leaves
+# over. The height must hold both engines, and the combiner below the
+# centre region with the staging SRAMs and the top's logic.
 set channel $::env(PARTITION_CHANNEL)
 set margin $::env(CORE_MARGIN)
 set row 0.270
 set height [expr {max(2 * $engine_height + $channel + 2 * $margin,
     $::env(SOUTH_STRIP) + $combiner_height + $::env(SRAM_CLEARANCE) + $sram_height + $::env(NORTH_STRIP),
+    $::env(SOUTH_STRIP) + $combiner_height + $::env(CENTRE_HEIGHT),
     ($combiner_width + 2 * $engine_width + 2 * $channel) / 2 + $::env(LINK_STRIP))}]
 set height [expr {2 * $row * ceil($height / 2 / $row)}]
 set width [expr {2 * $height}]

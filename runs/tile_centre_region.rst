@@ -1,0 +1,94 @@
+Centre region and M6 over the partitions
+========================================
+
+The first global route of the top overflowed by 134,283 tracks, nearly
+all on M6 over the combiner (`tile_first_route <tile_first_route.rst>`_).
+Three causes were found on copies of the clock-tree database and fixed
+together in the next placement.
+
+Top cells in the channels
+-------------------------
+
+The top has 5,719 um² of standard cells after its clock tree, of which
+about 900 um² are link flops in the link strips. The outline of the first
+pass left a centre region of 54.7 um from the combiner to the north edge,
+about 5,400 um² of free rows around the staging SRAMs, so placement put
+more than a third of the operand stream's cells into the channels beside
+the combiner and into the strip under it.
+
+=================================  ==========================================
+Where (first pass, after the tree)  Operand stream cells
+=================================  ==========================================
+Centre region                      8,732
+Channels beside the combiner       7,075
+Rows between the engines           2,173
+South strip under the combiner     1,052
+=================================  ==========================================
+
+Nets between the cells in the west and east channels crossed the combiner
+in the M6 tracks that the link needs. The measured areas at RTL freeze
+gave the outline from the partitions alone and left the top's own cells
+out. The floorplan now sizes the die from a centre region as well
+(CENTRE_HEIGHT, 68 um from the combiner to the north edge), which gives a
+die of 356.40 x 178.20 um with the partitions of this pass. The channels
+stay at 11.88 um, and the link strips widen to 21.0 um.
+
+M6 capacity over the partitions
+-------------------------------
+
+Over the partitions M6 is the top's only horizontal layer, and the link
+alone needs 6.2 of its 15.6 tracks a micron. With a quarter of the tracks
+kept free, the congestion report gave a horizontal capacity of 3 to each
+0.57 um routing cell over the combiner and the engines, against 8 over the
+staging SRAMs, which also leave only M6. The cause of the lower figure over
+the partitions was not found. Keeping no track free on M6 and M7, where no
+pin needs room, raised the two figures to 4 and 9. The M6 straps of the
+top's grid now stand 10.8 um apart in place of 5.4 um, as the M7 straps
+above them do.
+
+Staging SRAM gap
+----------------
+
+With the larger centre region the remaining overflow lay in one column
+over the west staging SRAM, from the north edge down to the combiner. The
+SRAMs' pin edges face each other across the gap between them, and the
+operand input registers, the exponent unit and the slicers that write and
+read both banks sat beside the SRAMs, so their nets crossed an SRAM in M6,
+the only layer left there, next to the link and the plane-write buses to
+E0 and E2 (whose write pins span 114 to 168 um from the south edge). The gap
+between the SRAMs grows from 10 to 40 um (SRAM_GAP), so that this logic
+can sit between the pin edges.
+
+Link flops
+----------
+
+Placement leaves the link's first-stage flops anywhere between their two
+neighbours, since a register that only passes data adds the same wire
+length at any point of that line. After the clock tree the worst path of
+the larger die ran from link_e_in[188] to its flop with 190.9 ps on one
+wire and a slew of 576 ps (setup -25.1 ps). A try that put every link flop
+in its link strip at the height of its port, before the first repair, was
+not kept: each crossing then needed four or five repeaters, repair
+inserted 6,262 buffers in 2,466 nets, and legalization failed on buffers
+placed over the partitions (DPL-0036). The flops stay where placement puts
+them, and the port paths are left to timing repair.
+
+Global routes
+-------------
+
+Each row is a global route with three extra iterations on a copy of the
+clock-tree database, which gives the overflow by layer in about five
+minutes.
+
+=========================================  ========  ========  ========  =========
+Floorplan and settings                     M2        M4        M6        Total
+=========================================  ========  ========  ========  =========
+First pass (331.56 x 165.78 um)            8,257     22,217    99,305    134,283
+First pass, M6 straps 10.8 um, M6 at 0.05  4,487     11,863    71,096    88,856
+Centre region of 68 um, M6 at 0.05         1,021     2,294     9,473     12,866
+Centre region of 68 um, M6 at 0            340       836       2,882     4,093
+Same, gap of 40 um between the SRAMs       130       276       488       897
+=========================================  ========  ========  ========  =========
+
+The last row also cut the global route's run time from 2 min 51 s to
+1 min 16 s for the same three iterations.
