@@ -92,3 +92,58 @@ Same, gap of 40 um between the SRAMs       130       276       488       897
 
 The last row also cut the global route's run time from 2 min 51 s to
 1 min 16 s for the same three iterations.
+
+Global routing rounds
+---------------------
+
+The route stage's global route with 50 extra iterations had not ended
+after 40 minutes, at about two minutes an iteration, and nothing between
+the iterations shows the overflow. When overflow remains after the last
+iteration, the router takes the non-default rule off one clock net and
+runs all the iterations again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_core_regs
+    [INFO GRT-0102] Start extra iteration 1/15
+
+The top's tree had 13 nets with a rule, so this could take 13 more
+rounds. The top's clock tree script now takes the rules off before it
+saves its database, and the top's route stage runs 15 extra iterations and
+hands at most 300 congested places to the detailed router
+(ROUTE_CONGESTION_ITERATIONS and ROUTE_OVERFLOW_LIMIT). The detailed
+router's own violations still fail the stage.
+
+Result at global route
+----------------------
+
+The route stage ran from a fresh placement and clock tree with all the
+changes above (NUM_CORES=13). The clock
+tree gave the top's registers 516 to 592 ps at the slow corner (mean 533.1
+ps) and the partitions' registers 517.5 to 527.1 ps, with setup at -7.7 ps
+and hold at +5.0 ps (fast corner) after repair. Global routing took 11 min
+47 s::
+
+    M2              641590        286872           44.71%             2 /  0 / 41
+    M4              633541        270480           42.69%             2 /  0 / 47
+    M6             1093619        443729           40.57%             2 /  0 / 90
+    Total          5370543       1553330           28.92%             7 /  0 / 180
+    global route: slow setup WNS -383.7 ps, TNS -56326.6 ps
+    global route: fast hold WNS -70.3 ps, TNS -1317.9 ps
+    route: global route overflow 161, limit 300
+
+The congestion is gone, but timing is not. The worst setup paths are the
+link's port paths. In a global route without extra iterations on the same
+database, link_e_in[35] reached its first-stage flop westward[35] through
+three buffers with 211.8 ps on the last one, and the flop took its clock
+from a leaf of the tree's west half: placement had put the first stage of
+the westward link at the west edge, beside its second stage, so the input
+wire crossed the die within the port budget of 418 ps. Timing repair at
+global route worked on 824 failing endpoints and after 55 minutes had the
+worst at -338.6 ps and the total at -44.7 ns. It was still running when
+this record was written, and no detailed route of the top has run.
+
+A try in a scratch copy of the flow put the link flops beside their ports
+again, this time with a BUFx6f repeater in each channel beside the
+combiner on every crossing (2,176 repeaters), so that no stretch of a
+crossing is longer than the combiner is wide. Its first repair after
+placement had not ended after 30 minutes, and it was stopped.
+

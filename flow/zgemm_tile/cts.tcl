@@ -569,4 +569,16 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -scenes slow -
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -scenes fast -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $build/reports/4_cts.rpt
 
+# Take the non-default rules off the tree's nets. Where congestion remains,
+# global routing drops them itself, one net after each further round of its
+# congestion iterations, which took longer than the route of the top.
+set rules 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+    }
+}
+puts "clock tree: non-default rules taken off $rules nets"
+
 save_stage 4_cts

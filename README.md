@@ -27,19 +27,28 @@ the constraints and the flow are complete for every level.
 |---|---|---|---|
 | `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 28 checks | none |
 | `zgemm_combiner` | routed, GDS, LEF and Liberty views | OPEN, 25 checks passed, figures recorded | hold -0.3 ps on 3 scan-in endpoints at the fast corner, slew 0.3227 ns against 0.32 ns on 6 pins of one 143-load net |
-| `zgemm_tile` | placed, scan stitched, clock tree built | fails every layout check | global routing overflows M6 over the combiner, so no route, GDS or layout sign-off yet |
+| `zgemm_tile` | placed, scan stitched, clock tree built, globally routed | fails every layout check | no detailed route, GDS or layout sign-off yet; the link's port paths miss setup by up to 384 ps at global route |
 
 The top's clock tree splits its clock gates into leaf-sized copies,
 balances a buffer chain to each partition against the top's mean arrival
-and stitches the scan chains again in falling clock order. After the tree
-and repair the top meets setup (+0.4 ps) and hold (+4.4 ps) at the flow's
-placement estimate. Its first global route left 134,283 tracks of overflow,
-99,305 of them on M6, nearly all over the combiner's column, where the
-operand stream's buses and the link's repeaters cross in the only
-horizontal layer ([first global route](runs/tile_first_route.rst)). The
-fix lies in the floorplan. A first region holding the operand stream in the
-centre region did not fit there and cost about 370 ps of setup, so the
-centre region has to grow first.
+and stitches the scan chains again in falling clock order. Its first global
+route overflowed by 134,283 tracks on M6 over the combiner, because the
+outline left the top's own cells no room in the centre region and they
+spilled into the channels. The die now follows from a centre region of 68
+um as well (356.40 x 178.20 um), the staging SRAMs stand 40 um apart with
+their logic between them, and the top's grid and global routing leave more
+of M6 to the link. Global routing now ends with 161 congested places (180
+tracks), which the flow hands to the detailed router
+([centre region](runs/tile_centre_region.rst)).
+
+At global route the top misses setup by up to 384 ps (TNS -56.3 ns) and
+hold by up to 70 ps. The worst setup paths are the link's port paths. Placement leaves
+a first-stage link flop anywhere between its port and its second stage,
+and many came out at the far edge, so that the input wire crosses the die
+within the 418 ps port budget. Timing repair at global route does not
+recover this, and no detailed route of the top has run. The fix, link
+flops held beside their ports with a repeater in each channel on every
+crossing, is the next step.
 
 The tile is **not signed off**. Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and
@@ -54,9 +63,14 @@ run on final views.
 The RTL is frozen at commit `2b7b4b0`. From here on an RTL change needs a
 reason from a report, a review or a failing test, and coverage runs in
 continuous integration. The measured areas and the outline that they give
-are in the specification's Floorplan section. The outline for the next
-floorplan is 338.5 x 169.3 um, against the 331.56 x 165.78 um of this pass,
-whose engine routed at 57.5% rather than 54%.
+are in the specification's Floorplan section. At the specified
+utilizations, with a centre region of 68 um that holds the staging SRAMs and
+the top's own cells, the outline is 358.6 x 179.3 um. The top of this pass
+keeps the partitions as routed, whose engine routed at 57.5% rather than
+54%, on a die of 356.40 x 178.20 um. The first outline given at freeze
+(338.5 x 169.3 um) came from the partitions alone and left the top's cells
+no room, as the top's first global route showed
+([centre region](runs/tile_centre_region.rst)).
 
 ## Targets
 
