@@ -75,9 +75,9 @@ no room, as the top's first global route showed
 ## Targets
 
 Figures come from the runs named, on the RTL of commit `2b7b4b0`, the
-partitions' flow of commit `20b9b2b` and the top's flow of commit `9a1cad7`.
+partitions' flow of commit `20b9b2b` and the top's flow of commit `156458a`.
 Sign-off figures are from whole `signoff run` runs on the routed layout. The
-top's figures are the flow's own, after its clock tree.
+top's figures are the flow's own, after its clock tree and at global route.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,8 +88,8 @@ top's figures are the flow's own, after its clock tree.
 | Coverage | 90% of lines and branches | 99.4% and 99.1% | `signoff run --only coverage` (in CI) |
 | Setup and hold, engine | 0 ps at SS and FF | +3.9 ps setup, +1.1 ps hold | [engine sign-off](runs/engine_routed_eco.rst) |
 | Setup and hold, combiner | 0 ps at SS and FF | +4.6 ps setup, -0.3 ps hold | [combiner sign-off](runs/combiner_signoff_second_route.rst) |
-| Setup and hold, tile | 0 ps at SS and FF | +0.4 ps setup, +4.4 ps hold after the tree, not routed | [top clock tree](runs/tile_clock_trunk.rst) |
-| Clock arrival, tile | partitions balanced to the top | top registers 554 to 645 ps (mean 571 ps), partitions within 16 ps of the mean, slow corner | [top clock tree](runs/tile_clock_trunk.rst) |
+| Setup and hold, tile | 0 ps at SS and FF | -383.7 ps setup (link port paths), -70.3 ps hold at global route, not routed | [centre region](runs/tile_centre_region.rst) |
+| Clock arrival, tile | partitions balanced to the top | top registers 516 to 592 ps (mean 533 ps), partitions' registers 517.5 to 527.1 ps, slow corner | [centre region](runs/tile_centre_region.rst) |
 | Utilization | engine 54%, combiner 46% | 57.5% and 47.5% routed | engine and combiner sign-off |
 | Channels between partitions | 12 um at most | 11.9 um | `scripts/check_floorplan.tcl` |
 | SLVT share | 28% at most | 1.3% engine, 1.1% combiner routed, 0% tile placed | [first route](runs/partition_first_route.rst), combiner sign-off |
