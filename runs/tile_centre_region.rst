@@ -144,6 +144,17 @@ this record was written, and no detailed route of the top has run.
 A try in a scratch copy of the flow put the link flops beside their ports
 again, this time with a BUFx6f repeater in each channel beside the
 combiner on every crossing (2,176 repeaters), so that no stretch of a
-crossing is longer than the combiner is wide. Its first repair after
-placement had not ended after 30 minutes, and it was stopped.
+crossing is longer than the combiner is wide (144 um). The first repair
+after placement then took 35 minutes and still put one more buffer on each
+of the 1,088 crossings, on the stretch over the combiner, and legalization
+failed as before::
+
+    [INFO RSZ-0038] Inserted 1088 buffers in 1088 nets.
+    [ERROR DPL-0036] Detailed placement failed.
+
+Placement estimates every signal wire at the platform's average of 32
+ohm/um, while the crossings run on M6 at 12 ohm/um. That would explain why
+repair found the stretch over the combiner too long, but it was not
+checked. The next try is to give that repair a longer wire limit, or M6's
+resistance for the crossings, and to judge it at placement.
 
