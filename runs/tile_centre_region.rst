@@ -3,8 +3,8 @@ Centre region and M6 over the partitions
 
 The first global route of the top overflowed by 134,283 tracks, nearly
 all on M6 over the combiner (`tile_first_route <tile_first_route.rst>`_).
-Three causes were found on copies of the clock-tree database and fixed
-together in the next placement.
+The causes below were found on copies of the clock-tree database, and
+the fixes went into one new placement.
 
 Top cells in the channels
 -------------------------
@@ -16,14 +16,14 @@ about 5,400 um² of free rows around the staging SRAMs, so placement put
 more than a third of the operand stream's cells into the channels beside
 the combiner and into the strip under it.
 
-=================================  ==========================================
-Where (first pass, after the tree)  Operand stream cells
-=================================  ==========================================
-Centre region                      8,732
-Channels beside the combiner       7,075
-Rows between the engines           2,173
-South strip under the combiner     1,052
-=================================  ==========================================
+====================================  ====================
+Where (first pass, after the tree)    Operand stream cells
+====================================  ====================
+Centre region                         8,732
+Channels beside the combiner          7,075
+Rows between the engines              2,173
+South strip under the combiner        1,052
+====================================  ====================
 
 Nets between the cells in the west and east channels crossed the combiner
 in the M6 tracks that the link needs. The measured areas at RTL freeze
@@ -116,10 +116,10 @@ Result at global route
 ----------------------
 
 The route stage ran from a fresh placement and clock tree with all the
-changes above (NUM_CORES=13). The clock
-tree gave the top's registers 516 to 592 ps at the slow corner (mean 533.1
-ps) and the partitions' registers 517.5 to 527.1 ps, with setup at -7.7 ps
-and hold at +5.0 ps (fast corner) after repair. Global routing took 11 min
+changes above (NUM_CORES=13). The clock tree gave the top's registers 516
+to 592 ps at the slow corner (mean 533.1 ps) and the partitions' registers
+517.5 to 527.1 ps, with setup at -7.7 ps and hold at +5.0 ps (fast corner)
+after repair. Global routing took 11 min
 47 s::
 
     M2              641590        286872           44.71%             2 /  0 / 41
@@ -137,9 +137,13 @@ three buffers with 211.8 ps on the last one, and the flop took its clock
 from a leaf of the tree's west half: placement had put the first stage of
 the westward link at the west edge, beside its second stage, so the input
 wire crossed the die within the port budget of 418 ps. Timing repair at
-global route worked on 824 failing endpoints and after 55 minutes had the
-worst at -338.6 ps and the total at -44.7 ns. It was still running when
-this record was written, and no detailed route of the top has run.
+global route worked on 824 failing endpoints for about 45 minutes::
+
+    final |     357 |    3698 |        7 |      3 |     4 |    +0.1% | -324.510 |   -42160.9 |   -27250.2 |    681 | u_link/westward\[227\]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The detailed route that followed found 21,815 violations after its first
+iteration and had not finished when this record was written.
 
 A try in a scratch copy of the flow put the link flops beside their ports
 again, this time with a BUFx6f repeater in each channel beside the

@@ -42,13 +42,15 @@ tracks), which the flow hands to the detailed router
 ([centre region](runs/tile_centre_region.rst)).
 
 At global route the top misses setup by up to 384 ps (TNS -56.3 ns) and
-hold by up to 70 ps. The worst setup paths are the link's port paths. Placement leaves
-a first-stage link flop anywhere between its port and its second stage,
-and many came out at the far edge, so that the input wire crosses the die
-within the 418 ps port budget. Timing repair at global route does not
-recover this, and no detailed route of the top has run. The fix, link
-flops held beside their ports with a repeater in each channel on every
-crossing, is the next step.
+hold by up to 70 ps. The worst setup paths are the link's port paths.
+Placement leaves a first-stage link flop anywhere between its port and its
+second stage, and many came out at the far edge, so that the input wire
+crosses the die within the 418 ps port budget. Timing repair at global
+route left -324.5 ps, and the first detailed route of the top had not
+finished when this was written. The next step is to hold the link flops
+beside their ports with repeaters in the channels. A first try of that
+failed in legalization, because repair still put a buffer over the
+combiner on every crossing (see the record).
 
 The tile is **not signed off**. Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and
