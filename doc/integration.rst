@@ -2,8 +2,9 @@
 ZGEMM tile integration notes
 ===============================
 
-The tile is a hard block of about 364 x 182 um that abuts its west and east
-neighbours through the mesh link. The operand source and the result sink
+The tile is a hard block of 358.6 x 179.3 um (356.40 x 178.20 um in the
+first layouts) that abuts its west and east neighbours through the mesh
+link. The operand source and the result sink
 connect on its north edge, and the register port, clocks, resets and scan on
 its south edge. Power comes in on its M8 and M9 mesh. The port behaviour is
 specified in the ZGEMM tile interface, and the floorplan and budgets in the
