@@ -142,8 +142,18 @@ global route worked on 824 failing endpoints for about 45 minutes::
     final |     357 |    3698 |        7 |      3 |     4 |    +0.1% | -324.510 |   -42160.9 |   -27250.2 |    681 | u_link/westward\[227\]$_DFF_P_/D
     [WARNING RSZ-0062] Unable to repair all setup violations.
 
-The detailed route that followed found 21,815 violations after its first
-iteration and had not finished when this record was written.
+The detailed route that followed had not finished when this record was
+written. Its violations fell from iteration to iteration::
+
+    [INFO DRT-0199]   Number of violations = 21815.
+    [INFO DRT-0199]   Number of violations = 7146.
+    [INFO DRT-0199]   Number of violations = 6143.
+    [INFO DRT-0199]   Number of violations = 3136.
+    [INFO DRT-0199]   Number of violations = 2748.
+    [INFO DRT-0199]   Number of violations = 2419.
+
+Its first six iterations took about 50 minutes on 13 threads and up to 27
+GB of memory.
 
 A try in a scratch copy of the flow put the link flops beside their ports
 again, this time with a BUFx6f repeater in each channel beside the

@@ -46,8 +46,9 @@ hold by up to 70 ps. The worst setup paths are the link's port paths.
 Placement leaves a first-stage link flop anywhere between its port and its
 second stage, and many came out at the far edge, so that the input wire
 crosses the die within the 418 ps port budget. Timing repair at global
-route left -324.5 ps, and the first detailed route of the top had not
-finished when this was written. The next step is to hold the link flops
+route left -324.5 ps. The first detailed route of the top had not
+finished when this was written, with 2,419 violations left after six
+iterations. The next step is to hold the link flops
 beside their ports with repeaters in the channels. A first try of that
 failed in legalization, because repair still put a buffer over the
 combiner on every crossing (see the record).
