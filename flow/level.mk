@@ -11,6 +11,12 @@ endif
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)/$(LEVEL)/config.mk
 include $(PLATFORM_DIR)/config.mk
+# Settings of the detailed route and the ECO only, which rerun those
+# stages alone when they change
+ROUTE_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/route.mk)
+ifneq ($(ROUTE_SETTINGS),)
+include $(ROUTE_SETTINGS)
+endif
 
 NUM_CORES ?= 8
 export NUM_CORES
@@ -47,13 +53,14 @@ define openroad_stage
 	cd $(ROOT) && $(TIME) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(B)/logs/$(2).log
 endef
 
-.PHONY: synth floorplan tapcell pdn place cts route eco final gds abstract check FORCE
+.PHONY: synth floorplan tapcell pdn place cts global_route route eco final gds abstract check FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 tapcell: $(B)/2_tapcell.odb
 pdn: $(B)/2_pdn.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
+global_route: $(B)/5_global_route.odb
 route: $(B)/5_route.odb
 eco: $(B)/5_eco.odb
 final: $(B)/6_final.odb
@@ -111,10 +118,16 @@ $(B)/4_cts.stamp: $(B)/3_place.stamp $(FLOW_DIR)/$(CTS_SCRIPT).tcl FORCE
 $(B)/4_cts.odb: $(B)/4_cts.stamp | $(B)/3_place.odb
 	$(call openroad_stage,$(CTS_SCRIPT),4_cts)
 
-$(B)/5_route.stamp: $(B)/4_cts.stamp $(FLOW_DIR)/route.tcl FORCE
+$(B)/5_global_route.stamp: $(B)/4_cts.stamp $(FLOW_DIR)/global_route.tcl FORCE
 	$(stamp)
 
-$(B)/5_route.odb: $(B)/5_route.stamp | $(B)/4_cts.odb
+$(B)/5_global_route.odb: $(B)/5_global_route.stamp | $(B)/4_cts.odb
+	$(call openroad_stage,global_route,5_global_route)
+
+$(B)/5_route.stamp: $(B)/5_global_route.stamp $(FLOW_DIR)/route.tcl $(ROUTE_SETTINGS) FORCE
+	$(stamp)
+
+$(B)/5_route.odb: $(B)/5_route.stamp | $(B)/5_global_route.odb
 	$(call openroad_stage,route,5_route)
 
 $(B)/5_eco.stamp: $(B)/5_route.stamp $(FLOW_DIR)/eco.tcl FORCE

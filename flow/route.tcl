@@ -1,65 +1,9 @@
-# Routing stage
+# Detailed routing stage, from the global route's database, which keeps
+# the guides of every net
 
 source flow/load.tcl
-load_stage $build/4_cts.odb placement
+load_stage $build/5_global_route.odb
 set block [ord::get_db_block]
-set_dont_use $::env(FLOW_DONT_USE)
-
-# Global route. The router writes a congestion report only when it finds
-# congestion, so the last run's report is removed first.
-file delete -force $build/reports/5_congestion.rpt
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-
-# Keep fewer tracks free on the layers that only cross the partitions,
-# because no pin needs room there
-if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
-    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
-set iterations 50
-if {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)]} {
-    set iterations $::env(ROUTE_CONGESTION_ITERATIONS)
-}
-global_route -guide_file $build/5_route.guide -congestion_iterations $iterations \
-    -congestion_report_file $build/reports/5_congestion.rpt -allow_congestion -verbose
-estimate_parasitics -global_routing
-report_figures "global route"
-
-# Stop here on overflow, because the detailed router would not converge.
-# A level may leave a few congested places to the detailed router, whose
-# violations fail the stage later.
-set overflow 0
-if {[file exists $build/reports/5_congestion.rpt] && [file size $build/reports/5_congestion.rpt] > 0} {
-    set file [open $build/reports/5_congestion.rpt]
-    set overflow [llength [regexp -all -inline {violation type} [read $file]]]
-    close $file
-}
-set overflow_limit 0
-if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)]} {
-    set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
-}
-puts "route: global route overflow $overflow, limit $overflow_limit"
-if {$overflow > $overflow_limit} {
-    save_stage 5_global_route
-    utl::error FLW 100 "global route left $overflow congested places"
-}
-
-# Repair what the routed wires changed
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
-detailed_placement
-check_placement
-# The incremental route has none of the first route's extra iterations
-# and can end on a few congested places that those had cleared. They are
-# left to the detailed router, and the stage fails on any violation that
-# it leaves.
-global_route -start_incremental
-global_route -end_incremental -guide_file $build/5_route.guide -allow_congestion
-estimate_parasitics -global_routing
-report_figures "repaired at global route"
-save_stage 5_global_route
 
 # Fill every row before the detailed router runs, so that it sees the
 # fillers' rails and no wire has to move for them later
@@ -67,9 +11,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Detailed route
+# Detailed route. A level may stop the router earlier than its default
+# of 64 iterations.
+set end_iterations 64
+if {[info exists ::env(ROUTE_END_ITERATIONS)]} {
+    set end_iterations $::env(ROUTE_END_ITERATIONS)
+}
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $end_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations router violations"
 
@@ -77,6 +26,13 @@ puts "route: $violations router violations"
 check_antennas -report_file $build/reports/5_antenna.rpt
 
 save_stage 5_route
+
+# The stage fails on any violation, unless the level lets them stand for
+# sign-off to report (ROUTE_KEEP_VIOLATIONS, a first pass only)
 if {$violations} {
-    utl::error FLW 101 "detailed route left $violations violations"
+    if {[info exists ::env(ROUTE_KEEP_VIOLATIONS)] && $::env(ROUTE_KEEP_VIOLATIONS)} {
+        utl::warn FLW 102 "detailed route left $violations violations, which stand for sign-off"
+    } else {
+        utl::error FLW 101 "detailed route left $violations violations"
+    }
 }

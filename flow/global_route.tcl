@@ -1,0 +1,65 @@
+# Global routing stage: the route, the repair of what its wires change,
+# and the database that the detailed route starts from
+
+source flow/load.tcl
+load_stage $build/4_cts.odb placement
+set block [ord::get_db_block]
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Global route. The router writes a congestion report only when it finds
+# congestion, so the last run's report is removed first.
+file delete -force $build/reports/5_congestion.rpt
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# Keep fewer tracks free on the layers that only cross the partitions,
+# because no pin needs room there
+if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+set iterations 50
+if {[info exists ::env(ROUTE_CONGESTION_ITERATIONS)]} {
+    set iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+}
+global_route -guide_file $build/5_route.guide -congestion_iterations $iterations \
+    -congestion_report_file $build/reports/5_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_figures "global route"
+
+# Stop here on overflow, because the detailed router would not converge.
+# A level may leave a few congested places to the detailed router, whose
+# violations fail the stage later.
+set overflow 0
+if {[file exists $build/reports/5_congestion.rpt] && [file size $build/reports/5_congestion.rpt] > 0} {
+    set file [open $build/reports/5_congestion.rpt]
+    set overflow [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+}
+set overflow_limit 0
+if {[info exists ::env(ROUTE_OVERFLOW_LIMIT)]} {
+    set overflow_limit $::env(ROUTE_OVERFLOW_LIMIT)
+}
+puts "route: global route overflow $overflow, limit $overflow_limit"
+if {$overflow > $overflow_limit} {
+    # Under a name of its own, since make removes the stage's database
+    # when the stage fails
+    save_stage 5_global_route_congested
+    utl::error FLW 100 "global route left $overflow congested places"
+}
+
+# Repair what the routed wires changed
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
+detailed_placement
+check_placement
+# The incremental route has none of the first route's extra iterations
+# and can end on a few congested places that those had cleared. They are
+# left to the detailed router, and the stage fails on any violation that
+# it leaves.
+global_route -start_incremental
+global_route -end_incremental -guide_file $build/5_route.guide -allow_congestion
+estimate_parasitics -global_routing
+report_figures "repaired at global route"
+save_stage 5_global_route
