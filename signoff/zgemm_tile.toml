@@ -47,3 +47,40 @@ name = "zgemm_combiner"
 lef = "build/flow/zgemm_combiner/zgemm_combiner.lef"
 gds = "build/flow/zgemm_combiner/6_final.gds"
 lib = { slow = "build/flow/zgemm_combiner/zgemm_combiner_slow.lib", typical = "build/flow/zgemm_combiner/zgemm_combiner_typical.lib", fast = "build/flow/zgemm_combiner/zgemm_combiner_fast.lib" }
+
+# Configuration bus bits that no register holds: the interface's JOB
+# fields table gives bits 31:25 as read 0 and writes ignored, and no other
+# register is wider than 25 bits
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "JOB bits 31:25 read 0 (interface, JOB fields); no other register has those bits"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "JOB bits 31:25 ignore writes (interface, JOB fields); no other register has those bits"
+
+# Crossings between clk_cfg and clk_core, as the specification's clocking
+# and the design review's start handshake describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.start_req", "u_cfg_regs.core_reset_seen", "u_issue.u_job.busy", "u_issue.u_job.refused", "u_issue.u_job.start_ack"]
+reason = "start handshake and core reset status, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.start_job"]
+reason = "JOB snapshot, which clk_cfg holds stable while start_req is high; clk_core copies it only when it takes a start, which follows from the synchronized start_req (bench run reset_cfg)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset_cfg.stage1", "u_reset_cfg.stage2"]
+reason = "asynchronous reset input, asserted at once and released through the clk_cfg reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_cfg_regs.u_core_reset_sync.stage1", "u_cfg_regs.u_core_reset_sync.stage2", "u_reset_core.stage1", "u_reset_core.stage2"]
+reason = "asynchronous reset input, released through the clk_core reset synchronizer, and seen by clk_cfg through a reset synchronizer of its own (core_in_reset)"
