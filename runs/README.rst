@@ -13,40 +13,42 @@ The top is timed against views of the partitions, so its figures at the
 partition pins are estimates. The kit macros have a typical view only,
 which the constraints derate by 10%.
 
-=================================  ==============  =========  ========  =========  =========  ========  ====  ==========
-Record                             Level           Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC   Area (um2)
-=================================  ==============  =========  ========  =========  =========  ========  ====  ==========
-`engine_threshold_mix`_ (before)   zgemm_engine    placed     -7.0      -15.1      --         --        --    3026
-`engine_threshold_mix`_ (after)    zgemm_engine    placed     -26.4     -76.9      --         --        --    3053
-`combiner_setup_repair`_ (before)  zgemm_combiner  legalized  -60.3     -1864.4    --         --        --    7138
-`combiner_setup_repair`_ (after)   zgemm_combiner  placed     0.3       0.0        --         --        --    7138
-`tile_first_placement`_ (before)   zgemm_tile      placed     -7.9      -7.9       --         --        --    45386
-`tile_first_placement`_ (after)    zgemm_tile      placed     20.0      0.0        --         --        --    45296
-`placement_baseline`_              zgemm_engine    placed     1.7       0.0        --         --        --    3053
-`placement_baseline`_              zgemm_combiner  placed     0.4       0.0        --         --        --    6154
-`placement_baseline`_              zgemm_tile      placed     20.0      0.0        --         --        --    45296
-`partition_clock_tree`_ (before)   zgemm_combiner  tree       -33.3     -791.2     -37.5      --        --    --
-`partition_clock_tree`_ (after)    zgemm_combiner  tree       -28.9     -491.4     -47.5      --        --    --
-`partition_hold_budget`_ (before)  zgemm_combiner  repaired   0.1       0.0        -24.5      --        --    --
-`partition_hold_budget`_ (after)   zgemm_combiner  repaired   0.1       0.0        5.0        --        --    6239
-`engine_pin_access`_ (before)      zgemm_engine    routing    --        --         --         0         stop  --
-`partition_first_route`_           zgemm_engine    routed     1.9       0.0        -3.0       0         0     3112
-`partition_first_route`_           zgemm_combiner  routed     5.7       0.0        -0.5       0         0     6241
-`tile_first_clock_tree`_           zgemm_tile      tree       -342.2    -32182.1   -400.6     --        --    --
-`partition_eco_wires`_             zgemm_combiner  eco        5.7       0.0        -0.5       --        --    6241
-`partition_second_route`_          zgemm_engine    routed     3.8       0.0        1.1        0         0     3118
-`partition_second_route`_          zgemm_combiner  global     0.2       0.0        5.1        0         --    --
-`signoff_first_pass`_              zgemm_engine    sign-off   -5.7      -20.7      1.1        --        0     --
-`signoff_first_pass`_              zgemm_combiner  sign-off   5.7       0.0        -0.5       --        784   --
-`engine_signoff_second_route`_     zgemm_engine    sign-off   4.0       0.0        1.1        --        0     --
-`combiner_signoff_second_route`_   zgemm_combiner  sign-off   4.6       0.0        -0.3       --        0     6266
-`engine_routed_eco`_               zgemm_engine    sign-off   3.9       0.0        1.1        --        0     3117
-`tile_clock_trunk`_ (before)       zgemm_tile      tree       -1688.8   -406634.3  -134.3     --        --    --
-`tile_clock_trunk`_ (after)        zgemm_tile      repaired   0.4       0.0        4.4        --        --    --
-`tile_first_route`_                zgemm_tile      global     --        --         --         134283    --    --
-`tile_centre_region`_ (before)     zgemm_tile      global     --        --         --         134283    --    --
-`tile_centre_region`_ (after)      zgemm_tile      global     --        --         --         897       --    --
-=================================  ==============  =========  ========  =========  =========  ========  ====  ==========
+====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
+Record                                Level           Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC   Area (um2)
+====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
+`engine_threshold_mix`_ (before)      zgemm_engine    placed     -7.0      -15.1      --         --        --    3026
+`engine_threshold_mix`_ (after)       zgemm_engine    placed     -26.4     -76.9      --         --        --    3053
+`combiner_setup_repair`_ (before)     zgemm_combiner  legalized  -60.3     -1864.4    --         --        --    7138
+`combiner_setup_repair`_ (after)      zgemm_combiner  placed     0.3       0.0        --         --        --    7138
+`tile_first_placement`_ (before)      zgemm_tile      placed     -7.9      -7.9       --         --        --    45386
+`tile_first_placement`_ (after)       zgemm_tile      placed     20.0      0.0        --         --        --    45296
+`placement_baseline`_                 zgemm_engine    placed     1.7       0.0        --         --        --    3053
+`placement_baseline`_                 zgemm_combiner  placed     0.4       0.0        --         --        --    6154
+`placement_baseline`_                 zgemm_tile      placed     20.0      0.0        --         --        --    45296
+`partition_clock_tree`_ (before)      zgemm_combiner  tree       -33.3     -791.2     -37.5      --        --    --
+`partition_clock_tree`_ (after)       zgemm_combiner  tree       -28.9     -491.4     -47.5      --        --    --
+`partition_hold_budget`_ (before)     zgemm_combiner  repaired   0.1       0.0        -24.5      --        --    --
+`partition_hold_budget`_ (after)      zgemm_combiner  repaired   0.1       0.0        5.0        --        --    6239
+`engine_pin_access`_ (before)         zgemm_engine    routing    --        --         --         0         stop  --
+`partition_first_route`_              zgemm_engine    routed     1.9       0.0        -3.0       0         0     3112
+`partition_first_route`_              zgemm_combiner  routed     5.7       0.0        -0.5       0         0     6241
+`tile_first_clock_tree`_              zgemm_tile      tree       -342.2    -32182.1   -400.6     --        --    --
+`partition_eco_wires`_                zgemm_combiner  eco        5.7       0.0        -0.5       --        --    6241
+`partition_second_route`_             zgemm_engine    routed     3.8       0.0        1.1        0         0     3118
+`partition_second_route`_             zgemm_combiner  global     0.2       0.0        5.1        0         --    --
+`signoff_first_pass`_                 zgemm_engine    sign-off   -5.7      -20.7      1.1        --        0     --
+`signoff_first_pass`_                 zgemm_combiner  sign-off   5.7       0.0        -0.5       --        784   --
+`engine_signoff_second_route`_        zgemm_engine    sign-off   4.0       0.0        1.1        --        0     --
+`combiner_signoff_second_route`_      zgemm_combiner  sign-off   4.6       0.0        -0.3       --        0     6266
+`engine_routed_eco`_                  zgemm_engine    sign-off   3.9       0.0        1.1        --        0     3117
+`tile_clock_trunk`_ (before)          zgemm_tile      tree       -1688.8   -406634.3  -134.3     --        --    --
+`tile_clock_trunk`_ (after)           zgemm_tile      repaired   0.4       0.0        4.4        --        --    --
+`tile_first_route`_                   zgemm_tile      global     --        --         --         134283    --    --
+`tile_centre_region`_ (before)        zgemm_tile      global     --        --         --         134283    --    --
+`tile_centre_region`_ (after)         zgemm_tile      global     --        --         --         897       --    --
+`tile_first_detailed_route`_          zgemm_tile      eco        -285.5    -16318.3   -3.9       161       1326  45760
+`tile_first_detailed_route`_ (link)   zgemm_tile      global     -897.1    -205569.5  -70.8      10549     --    --
+====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
 .. _combiner_setup_repair: combiner_setup_repair.rst
@@ -66,6 +68,7 @@ Record                             Level           Stage      WNS (ps)  TNS (ps)
 .. _tile_clock_trunk: tile_clock_trunk.rst
 .. _tile_first_route: tile_first_route.rst
 .. _tile_centre_region: tile_centre_region.rst
+.. _tile_first_detailed_route: tile_first_detailed_route.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.

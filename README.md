@@ -27,31 +27,42 @@ the constraints and the flow are complete for every level.
 |---|---|---|---|
 | `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 28 checks | none |
 | `zgemm_combiner` | routed, GDS, LEF and Liberty views | OPEN, 25 checks passed, figures recorded | hold -0.3 ps on 3 scan-in endpoints at the fast corner, slew 0.3227 ns against 0.32 ns on 6 pins of one 143-load net |
-| `zgemm_tile` | placed, scan stitched, clock tree built, globally routed | fails every layout check | no detailed route, GDS or layout sign-off yet; the link's port paths miss setup by up to 384 ps at global route |
+| `zgemm_tile` | first pass routed to GDS with 1,326 router violations left | OPEN, figures recorded | router violations, DRC and LVS shorts in the centre region, setup -285.9 ps on the link's port paths, hold -3.9 ps, port skew, slew, IR drop (see below) |
+
+![Tile, routed first pass](doc/images/zgemm_tile.png)
 
 The top's clock tree splits its clock gates into leaf-sized copies,
 balances a buffer chain to each partition against the top's mean arrival
-and stitches the scan chains again in falling clock order. Its first global
-route overflowed by 134,283 tracks on M6 over the combiner, because the
-outline left the top's own cells no room in the centre region and they
-spilled into the channels. The die now follows from a centre region of 68
-um as well (356.40 x 178.20 um), the staging SRAMs stand 40 um apart with
-their logic between them, and the top's grid and global routing leave more
-of M6 to the link. Global routing now ends with 161 congested places (180
-tracks), which the flow hands to the detailed router
+and stitches the scan chains again in falling clock order. The die follows
+from a centre region of 68 um as well as the partitions (356.40 x 178.20
+um), the staging SRAMs stand 40 um apart with their logic between them, and
+global routing ends with 161 congested places
 ([centre region](runs/tile_centre_region.rst)).
 
-At global route the top misses setup by up to 384 ps (TNS -56.3 ns) and
-hold by up to 70 ps. The worst setup paths are the link's port paths.
-Placement leaves a first-stage link flop anywhere between its port and its
-second stage, and many came out at the far edge, so that the input wire
-crosses the die within the 418 ps port budget. Timing repair at global
-route left -324.5 ps. The first detailed route of the top had not
-finished when this was written, with 2,419 violations left after six
-iterations. The next step is to hold the link flops
-beside their ports with repeaters in the channels. A first try of that
-failed in legalization, because repair still put a buffer over the
-combiner on every crossing (see the record).
+The first pass of the top reached GDS
+([first detailed route](runs/tile_first_detailed_route.rst)). Global
+routing and its repair are now a stage of their own, and the detailed
+router stops after 12 iterations on the top, 2 h 19 min on 12 threads,
+with 1,326 violations left. All but 15 of them lie in the centre region
+between the staging SRAMs, where the operand stream's logic stands; none
+lies over the combiner. The flow lets them stand for sign-off on this pass
+only (ROUTE_KEEP_VIOLATIONS in `flow/zgemm_tile/route.mk`), so that every
+later stage and the whole sign-off run could be taken. The whole run is
+OPEN with its figures in [runs/signoff.csv](runs/signoff.csv): the router's
+violations also fail drc (96 markers) and lvs (102 shorts); setup misses by
+285.9 ps on the link's port paths and hold by 3.9 ps on 4 scan inputs; the
+test enables of the clock-gate copies that the top's tree script makes
+hang on a net without buffers (up to 5.8 ns of slew); port skew is 84.2 ps
+against 46.9 ps; and the static drop is 2.11% on VDD and 2.79% on VSS
+against 1.8%.
+
+The link's first-stage flops sit wherever placement puts them, often far
+from their ports. A scratch try that held them beside their ports now
+places and builds its tree cleanly, after taking out 2,263 buffers that
+timing-driven placement had left on the link's paths, but its global route
+overflowed on M6, M4 and M2 over the combiner and the centre region
+(10,549 places), because the global router counts only 3 to 4 M6 tracks a
+routing cell over the partitions. Finding that capacity loss comes next.
 
 The tile is **not signed off**. Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and
@@ -78,9 +89,10 @@ no room, as the top's first global route showed
 ## Targets
 
 Figures come from the runs named, on the RTL of commit `2b7b4b0`, the
-partitions' flow of commit `20b9b2b` and the top's flow of commit `156458a`.
-Sign-off figures are from whole `signoff run` runs on the routed layout. The
-top's figures are the flow's own, after its clock tree and at global route.
+partitions' flow of commit `20b9b2b` and the top's flow of commit `0478920`
+(the top's sign-off configuration of commit `da5801d`). Sign-off figures are
+from whole `signoff run` runs on the routed layout. The top's clock
+figures are the flow's own final report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -91,14 +103,14 @@ top's figures are the flow's own, after its clock tree and at global route.
 | Coverage | 90% of lines and branches | 99.4% and 99.1% | `signoff run --only coverage` (in CI) |
 | Setup and hold, engine | 0 ps at SS and FF | +3.9 ps setup, +1.1 ps hold | [engine sign-off](runs/engine_routed_eco.rst) |
 | Setup and hold, combiner | 0 ps at SS and FF | +4.6 ps setup, -0.3 ps hold | [combiner sign-off](runs/combiner_signoff_second_route.rst) |
-| Setup and hold, tile | 0 ps at SS and FF | -383.7 ps setup (link port paths), -70.3 ps hold at global route, not routed | [centre region](runs/tile_centre_region.rst) |
-| Clock arrival, tile | partitions balanced to the top | top registers 516 to 592 ps (mean 533 ps), partitions' registers 517.5 to 527.1 ps, slow corner | [centre region](runs/tile_centre_region.rst) |
+| Setup and hold, tile | 0 ps at SS and FF | -285.9 ps setup (link port paths), -3.9 ps hold, first pass with router violations | [first detailed route](runs/tile_first_detailed_route.rst) |
+| Clock arrival, tile | partitions balanced to the top | top registers 492.3 to 614.7 ps (mean 530.6 ps), partitions' registers 511.8 to 529.3 ps, slow corner, routed | [first detailed route](runs/tile_first_detailed_route.rst) |
 | Utilization | engine 54%, combiner 46% | 57.5% and 47.5% routed | engine and combiner sign-off |
 | Channels between partitions | 12 um at most | 11.9 um | `scripts/check_floorplan.tcl` |
-| SLVT share | 28% at most | 1.3% engine, 1.1% combiner routed, 0% tile placed | [first route](runs/partition_first_route.rst), combiner sign-off |
-| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.19%, tile not run | engine and combiner sign-off |
-| Power | 3 mW an engine SRAM, 2 mW another | engine 19.5 mW with 12.6 mW of macros, combiner 9.7 mW with 4.3 mW of macros | engine and combiner sign-off |
-| DRC, LVS | no error beyond a stock block's | engine and combiner clean | engine and combiner sign-off |
+| SLVT share | 28% at most | 1.3% engine, 1.1% combiner, 6.8% tile routed | [first route](runs/partition_first_route.rst), combiner sign-off |
+| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.19%, tile 2.11% VDD and 2.79% VSS | engine, combiner and tile sign-off |
+| Power | 3 mW an engine SRAM, 2 mW another | engine 19.5 mW with 12.6 mW of macros, combiner 9.7 mW with 4.3 mW of macros, tile 133.4 mW in all | engine, combiner and tile sign-off |
+| DRC, LVS | no error beyond a stock block's | engine and combiner clean; tile 96 DRC markers and 102 shorts at the router's violations | engine, combiner and tile sign-off |
 | Cells at first synthesis | engine 22,000, combiner 19,000, top 13,000 | 13,459, 21,806, 27,589 | [first synthesis](runs/first_synthesis.rst) |
 
 ## Using the repository
