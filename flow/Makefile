@@ -6,7 +6,7 @@ SHELL = /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PARTITIONS = zgemm_engine zgemm_combiner
 LEVELS = $(PARTITIONS) zgemm_tile
-STAGES = synth floorplan tapcell pdn place cts route final gds abstract
+STAGES = synth floorplan tapcell pdn place cts global_route route eco final gds abstract
 
 NUM_CORES ?= 8
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/level.mk NUM_CORES=$(NUM_CORES)
@@ -20,8 +20,13 @@ $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; 
 
 # The top is built against the views of the routed partitions, and its
 # layout holds their GDS
-$(addsuffix -zgemm_tile,floorplan tapcell pdn place cts route final): abstract-zgemm_engine abstract-zgemm_combiner
+$(addsuffix -zgemm_tile,floorplan tapcell pdn place cts global_route route eco final gds): abstract-zgemm_engine abstract-zgemm_combiner
 gds-zgemm_tile: gds-zgemm_engine gds-zgemm_combiner
+
+# Each stage target runs the level's make of its own, so two targets of
+# one level must not run side by side under make -j: a partition's views
+# wait for its GDS, which holds every stage before them
+$(foreach level,$(PARTITIONS),$(eval abstract-$(level): gds-$(level)))
 
 synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))

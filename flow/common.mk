@@ -47,10 +47,17 @@ export CTS_CLUSTER_DIAMETER = 20
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export CTS_EARLY_LEAF = 15
 
-# Timing repair margins, in ps. Hold keeps 5 ps for the difference
-# between a partition timed alone and timed flat in the tile.
+# Timing repair margins, in ps. Hold keeps 10 ps: a partition's hold
+# slack fell by 5.4 ps from global routing to sign-off (combiner scan-in
+# paths, +5.1 to -0.3 ps), and a block's hold reads 4 to 6 ps worse in
+# flat timing than alone.
 export SETUP_MARGIN = 0
-export HOLD_MARGIN = 5
+export HOLD_MARGIN = 10
+
+# Slew and capacitance margin of the design repairs after placement, in
+# percent of the limits. Sign-off's extraction read a 143-load net of the
+# combiner 0.8% over the slew limit where the flow's own had it under.
+export REPAIR_MARGIN = 5
 
 # Global routing keeps a quarter of each layer's tracks free
 export ROUTING_ADJUSTMENT = 0.25

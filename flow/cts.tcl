@@ -168,7 +168,7 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -scenes slow -f
 # Repair setup, then hold at both corners, and legalize. A second round
 # mends what legalization moved, because the hold buffers crowd the port
 # edge and some land several microns from where repair put them.
-repair_design
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 foreach round {1 2} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose

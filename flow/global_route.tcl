@@ -49,7 +49,7 @@ if {$overflow > $overflow_limit} {
 }
 
 # Repair what the routed wires changed
-repair_design
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
 detailed_placement

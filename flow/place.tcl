@@ -114,7 +114,7 @@ set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 25 -cap_margin 25
 set_case_analysis 0 $test_ports
-repair_design
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement

@@ -1,30 +1,30 @@
 name,figure,value
 zgemm_combiner,bench_cycles_per_element,56
-zgemm_combiner,cell_area_um2,3153.8
+zgemm_combiner,cell_area_um2,3172.77
 zgemm_combiner,core_area_um2,13268.9
 zgemm_combiner,die_area_um2,13775
 zgemm_combiner,excepted_endpoints,10
 zgemm_combiner,exceptions,3
-zgemm_combiner,hold_slack_ns,-0.000294
+zgemm_combiner,hold_slack_ns,0.001317
 zgemm_combiner,period_ns,0.937
-zgemm_combiner,power_mw,9.74183
-zgemm_combiner,setup_slack_ns,0.004577
+zgemm_combiner,power_mw,9.75896
+zgemm_combiner,setup_slack_ns,0.003169
 zgemm_combiner,synth_cells,21804
 zgemm_combiner,timed_endpoints,12200
-zgemm_combiner,wire_length_um,165666
+zgemm_combiner,wire_length_um,165916
 zgemm_engine,bench_cycles_per_element,56
-zgemm_engine,cell_area_um2,1993.54
-zgemm_engine,core_area_um2,5501.91
-zgemm_engine,die_area_um2,5827.22
+zgemm_engine,cell_area_um2,2033.44
+zgemm_engine,core_area_um2,5835.18
+zgemm_engine,die_area_um2,6170.05
 zgemm_engine,excepted_endpoints,6
 zgemm_engine,exceptions,3
-zgemm_engine,hold_slack_ns,0.001091
+zgemm_engine,hold_slack_ns,0.003129
 zgemm_engine,period_ns,0.937
-zgemm_engine,power_mw,19.5263
-zgemm_engine,setup_slack_ns,0.00401
+zgemm_engine,power_mw,19.6372
+zgemm_engine,setup_slack_ns,0.003697
 zgemm_engine,synth_cells,13455
 zgemm_engine,timed_endpoints,4472
-zgemm_engine,wire_length_um,90901.2
+zgemm_engine,wire_length_um,91608.4
 zgemm_tile,bench_cycles_per_element,56
 zgemm_tile,cell_area_um2,5564.37
 zgemm_tile,core_area_um2,62360.4

@@ -89,25 +89,23 @@ if {[info exists ::env(FLAT_SESSION)]} {
     screen link [sta::redirect_string_end] {{module (TAPCELL|FILLER|DECAP)\w* not found}}
     puts "flat_timing: [llength [get_cells -hierarchical *]] instances linked"
 
-    # Parasitics of the top and of each partition copy. The divider comes
-    # from each file, because a flat layout's names hold slashes.
+    # Parasitics of the top and of each partition copy. Sign-off writes
+    # them with '|' as the divider, so that the slashes of a flat layout's
+    # names stay part of the names. The reader maps the file's divider onto
+    # the session's own '/', which must stay as it is: with the file's
+    # divider set in the session, 133,248 names of the engine's SPEF were
+    # not found.
     if {[llength $::env(FLAT_SPEFS)]} {
         foreach {instance spef} $::env(FLAT_SPEFS) {
             puts "flat_timing: reading $spef[expr {$instance eq {} ? {} : " for $instance"}]"
             sta::redirect_string_begin
-            if {[catch {exec grep -m1 {^\*DIVIDER} $spef} divider]} {
-                puts "Error: $spef has no *DIVIDER line"
+            if {$instance eq ""} {
+                set failed [catch {read_spef $spef} message]
             } else {
-                sta::set_path_divider [lindex $divider 1]
-                if {$instance eq ""} {
-                    set failed [catch {read_spef $spef} message]
-                } else {
-                    set failed [catch {read_spef -path $instance $spef} message]
-                }
-                sta::set_path_divider /
-                if {$failed} {
-                    puts "Error: $message"
-                }
+                set failed [catch {read_spef -path $instance $spef} message]
+            }
+            if {$failed} {
+                puts "Error: $message"
             }
 
             # Pass over ports of a partition copy that the top leaves open

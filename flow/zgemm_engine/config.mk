@@ -3,8 +3,11 @@
 export DESIGN_NAME = zgemm_engine
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# Floorplan
-export CORE_UTILIZATION = 54
+# Floorplan. Scan, the clock tree and repair add about 6.5% to the cell
+# area after the floorplan: at 54 here the engine routed at 57.5% against
+# the specified 54% (runs/signoff.csv, engine row), so the floorplan
+# starts at 51.
+export CORE_UTILIZATION = 51
 export CORE_ASPECT_RATIO = 0.93
 export CORE_MARGIN = 1.08
 export MIN_ROUTING_LAYER = M2
@@ -19,3 +22,8 @@ export SCAN_CHAINS = clk_core:0-2
 
 # Global placement
 export PLACE_DENSITY = 0.62
+
+# Global routing may leave up to 10 congested places to the detailed
+# router: one routing cell in the gap in front of a register file's pins
+# stayed one track over after 50 extra iterations
+export ROUTE_OVERFLOW_LIMIT = 10

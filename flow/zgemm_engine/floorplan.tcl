@@ -29,12 +29,19 @@ if {[llength $files] != 4} {
 # Put the files on the M4 track grid. Their pins lie on M4 at the track
 # pitch, and a file placed off the grid leaves the pins beside its own M4
 # supply stripes without a legal way out (DRT-0255).
+#
+# Their south edges also stand on a line of the global router's routing
+# cells (0.57 um, from the die's origin; 4.56 um is the least step on both
+# grids). A south edge that cut a routing cell left that cell without
+# horizontal capacity, and five of the engine's six congested places at
+# global routing lay in such cells (5_congestion.rpt, core of 51%).
 set m4_pitch [expr {round(0.048 * $dbu)}]
+set grid_step [expr {round(4.56 * $dbu)}]
 set gap [expr {round(8.0 * $dbu)}]
 set x [$core xMin]
 foreach inst $files {
     set master [$inst getMaster]
-    set y [expr {([$core yMax] - [$master getHeight]) / $m4_pitch * $m4_pitch}]
+    set y [expr {([$core yMax] - [$master getHeight]) / $grid_step * $grid_step}]
     $inst setOrient MY
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM

@@ -541,6 +541,41 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -scenes fast -
     -fields {slew cap fanout} -digits 1 >> $build/reports/4_cts_unrepaired.rpt
 write_db $build/4_cts_tree.odb
 
+# Buffer the test-enable nets of the clock gates. The gate copies above
+# hang on the net of their original gate's test enable, which placement's
+# repair had buffered for one gate, and repair skips it while scan_en holds
+# its case value: the first whole run read up to 5.8 ns of slew on the
+# copies' SE pins. The test inputs are released for one repair of those
+# nets alone, with the placement's quarter of margin, while every other net
+# is held.
+proc repair_test_enables {} {
+    set block [ord::get_db_block]
+    set enables [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm SE] getNet]
+            if {$net ne "NULL"} {
+                dict set enables [$net getName] 1
+            }
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {![dict exists $enables [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    set test_ports [get_ports -quiet {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin 25 -cap_margin 25
+    set_case_analysis 0 $test_ports
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts "cts: [dict size $enables] test-enable nets repaired, [llength $held] other nets held"
+}
+
 # Free the kit's hold buffers for hold repair. The 1,600 input port
 # registers each need about 50 ps at the fast corner, because the budgets
 # count from the mean arrival with no common clock path, and a chain of
@@ -552,7 +587,8 @@ unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4
 # legalizes without the placement's padding and lets cells slide further
 # along a strip.
 set_placement_padding -global -left 0 -right 0
-repair_design
+repair_test_enables
+repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN)
 foreach round {1 2} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -verbose
