@@ -465,6 +465,10 @@ channels, and the top's first global route overflowed on M6 over the
 combiner (runs/tile_first_route.rst and runs/tile_centre_region.rst). The
 layouts of the first full pass keep the partitions as routed, where the
 engine routed 3.5 points above its 54%, and a die of 356.40 x 178.20 um.
+From commit fedd919 on, the engine's floorplan starts at 51%, and the
+engine routes at 54.9% on a die of 81.32 x 75.87 um; the combiner routes
+at 47.7%. The tile's die stays 356.40 x 178.20 um, since the centre
+column sets its height (runs/partition_clean_rebuild.rst).
 
 Each engine has all its ports on its inner edge. Its four register files
 stand upright, because their supply pins are M4 stripes that the M5 straps
