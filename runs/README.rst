@@ -48,6 +48,10 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `tile_centre_region`_ (after)         zgemm_tile      global     --        --         --         897       --    --
 `tile_first_detailed_route`_          zgemm_tile      eco        -285.5    -16318.3   -3.9       161       1326  45760
 `tile_first_detailed_route`_ (link)   zgemm_tile      global     -897.1    -205569.5  -70.8      10549     --    --
+`partition_clean_rebuild`_            zgemm_engine    sign-off   3.7       0.0        3.1        0         0     3157
+`partition_clean_rebuild`_            zgemm_combiner  sign-off   3.2       0.0        1.3        0         0     6285
+`tile_second_pass`_ (global)          zgemm_tile      global     -392.1    -26234.4   -9.3       238       --    --
+`tile_second_pass`_                   zgemm_tile      final      -305.7    -13413.0   -17.3      238       2019  --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -69,6 +73,8 @@ Record                                Level           Stage      WNS (ps)  TNS (
 .. _tile_first_route: tile_first_route.rst
 .. _tile_centre_region: tile_centre_region.rst
 .. _tile_first_detailed_route: tile_first_detailed_route.rst
+.. _partition_clean_rebuild: partition_clean_rebuild.rst
+.. _tile_second_pass: tile_second_pass.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.

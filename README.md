@@ -25,52 +25,59 @@ the constraints and the flow are complete for every level.
 
 | Level | Layout | Whole `signoff run` | Open items |
 |---|---|---|---|
-| `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 28 checks | none |
-| `zgemm_combiner` | routed, GDS, LEF and Liberty views | OPEN, 25 checks passed, figures recorded | hold -0.3 ps on 3 scan-in endpoints at the fast corner, slew 0.3227 ns against 0.32 ns on 6 pins of one 143-load net |
-| `zgemm_tile` | first pass routed to GDS with 1,326 router violations left | OPEN, figures recorded | router violations, DRC and LVS shorts in the centre region, setup -285.9 ps on the link's port paths, hold -3.9 ps, port skew, slew, IR drop (see below) |
+| `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 27 checks, figures recorded | none |
+| `zgemm_combiner` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 28 checks, figures recorded | none |
+| `zgemm_tile` | second pass routed to GDS from a clean checkout, 2,019 router violations left | not finished at this commit: every check but drc had a result, nine of them open (see below); the first pass's run is recorded | router violations, DRC and LVS shorts in the centre region, setup -305.9 ps on the link's port paths, hold -17.6 ps on port paths, port skew, slew, IR drop |
 
-![Tile, routed first pass](doc/images/zgemm_tile.png)
+![Tile, routed second pass](doc/images/zgemm_tile.png)
+
+Both partitions were rebuilt from the committed files alone and are signed
+off ([partitions' rebuild](runs/partition_clean_rebuild.rst)): the engine's
+floorplan now starts at 51% so that it routes at 54.9% against the
+specified 54%, its register files stand on the global router's cell grid,
+hold repair keeps 10 ps and the design repairs 5% of the limits.
 
 The top's clock tree splits its clock gates into leaf-sized copies,
 balances a buffer chain to each partition against the top's mean arrival
-and stitches the scan chains again in falling clock order. The die follows
-from a centre region of 68 um as well as the partitions (356.40 x 178.20
-um), the staging SRAMs stand 40 um apart with their logic between them, and
-global routing ends with 161 congested places
+and stitches the scan chains again in falling clock order; the copies'
+test-enable nets now get a repair of their own. The die follows from a
+centre region of 68 um as well as the partitions (356.40 x 178.20 um),
+and the staging SRAMs stand 40 um apart with their logic between them
 ([centre region](runs/tile_centre_region.rst)).
 
-The first pass of the top reached GDS
-([first detailed route](runs/tile_first_detailed_route.rst)). Global
-routing and its repair are now a stage of their own, and the detailed
-router stops after 12 iterations on the top, 2 h 19 min on 12 threads,
-with 1,326 violations left. All but 15 of them lie in the centre region
-between the staging SRAMs, where the operand stream's logic stands; none
-lies over the combiner. The flow lets them stand for sign-off on this pass
-only (ROUTE_KEEP_VIOLATIONS in `flow/zgemm_tile/route.mk`), so that every
-later stage and the whole sign-off run could be taken. The whole run is
-OPEN with its figures in [runs/signoff.csv](runs/signoff.csv): the router's
-violations also fail drc (96 markers) and lvs (102 shorts); setup misses by
-285.9 ps on the link's port paths and hold by 3.9 ps on 4 scan inputs; the
-test enables of the clock-gate copies that the top's tree script makes
-hang on a net without buffers (up to 5.8 ns of slew); port skew is 84.2 ps
-against 46.9 ps; and the static drop is 2.11% on VDD and 2.79% on VSS
-against 1.8%.
+The top's second pass ([second pass](runs/tile_second_pass.rst)) was
+built from a clean checkout on the partitions above. Global routing ends
+with 238 congested places, and the detailed router stops after iteration
+9 (1 h 44 min on 13 threads) with 2,019 violations, 1,961 of them in the
+centre region between the staging SRAMs, where the operand stream's logic
+stands. The flow lets them stand for sign-off on the first passes only
+(ROUTE_KEEP_VIOLATIONS in `flow/zgemm_tile/route.mk`). Its whole sign-off
+run had given every check but drc a result when this commit was made; the
+open ones: the router's violations fail routing and lvs (87 shorts);
+setup misses by 305.9 ps on the link's port paths and hold by 17.6 ps on
+port paths; 411 pins miss the slew limit, most of them link first-stage
+inputs (the clock-gate test enables of the first pass are mended); port
+skew is 89.9 ps against 46.9 ps and clock slew 107.3 ps against 60 ps; the
+static drop is 2.50% on VDD and 2.78% on VSS against 1.8%.
 
 The link's first-stage flops sit wherever placement puts them, often far
-from their ports. A scratch try that held them beside their ports now
-places and builds its tree cleanly, after taking out 2,263 buffers that
-timing-driven placement had left on the link's paths, but its global route
-overflowed on M6, M4 and M2 over the combiner and the centre region
-(10,549 places), because the global router counts only 3 to 4 M6 tracks a
-routing cell over the partitions. Finding that capacity loss comes next.
+from their ports, and global routing takes the link's nets on detours:
+with placement parasitics the worst link path reads -52.8 ps, with the
+global routes -392.1 ps. Global routing tables taken with one thing
+removed at a time show that the router counts about half of M6 over the
+partitions (553,800 of 1,626,773 resources) although their abstracts hold
+no M6 shape; the top's M6 straps take 75,700. The rule behind that was not
+found, and the link stays open until it is.
 
 The tile is **not signed off**. Every open item stands in
 [signoff/pending](signoff/pending) with its figure, and
 [runs/](runs/README.rst) holds the runs table and the record of each
-deciding run. The scan shift check passes on the clock-tree databases of
-the three levels, where all 27 of the tile's chains shift. Flat timing
-across the levels and the IR-drop shares need the routed top and have not
-run on final views.
+deciding run. The project's own checks ran on the final layouts of all
+three levels: scan shift passes (35 chains); flat timing runs with every
+loaded net annotated and fails on 15 slack problems, among them setup
+-300.7 ps on the link, -239.0 ps from the slicers into the engines and a
+-1.2 ps hold path from engine 3 to the combiner; the targets check's
+results are in the table below.
 
 ## RTL freeze
 
@@ -88,11 +95,14 @@ no room, as the top's first global route showed
 
 ## Targets
 
-Figures come from the runs named, on the RTL of commit `2b7b4b0`, the
-partitions' flow of commit `20b9b2b` and the top's flow of commit `0478920`
-(the top's sign-off configuration of commit `da5801d`). Sign-off figures are
-from whole `signoff run` runs on the routed layout. The top's clock
-figures are the flow's own final report.
+Figures come from the runs named, on the RTL of commit `2b7b4b0`. The
+partitions' figures come from the clean rebuild with the flow of commit
+`fedd919`; the top's second-pass figures from the flow of commits
+`fedd919` (to global routing) and `19eb5a6` (detailed route onward), its
+sign-off configuration of commit `da5801d` and the open rows of this
+commit. Rows marked first pass come from the top's flow of commit
+`0478920`. Sign-off figures are from whole `signoff run` runs on the routed
+layout. The top's clock figures are the flow's own final report.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -101,16 +111,17 @@ figures are the flow's own final report.
 | Results | bit exact to the model | 12 of 12 bench runs pass | `signoff run --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.4% and 99.1% | `signoff run --only coverage` (in CI) |
-| Setup and hold, engine | 0 ps at SS and FF | +3.9 ps setup, +1.1 ps hold | [engine sign-off](runs/engine_routed_eco.rst) |
-| Setup and hold, combiner | 0 ps at SS and FF | +4.6 ps setup, -0.3 ps hold | [combiner sign-off](runs/combiner_signoff_second_route.rst) |
-| Setup and hold, tile | 0 ps at SS and FF | -285.9 ps setup (link port paths), -3.9 ps hold, first pass with router violations | [first detailed route](runs/tile_first_detailed_route.rst) |
-| Clock arrival, tile | partitions balanced to the top | top registers 492.3 to 614.7 ps (mean 530.6 ps), partitions' registers 511.8 to 529.3 ps, slow corner, routed | [first detailed route](runs/tile_first_detailed_route.rst) |
-| Utilization | engine 54%, combiner 46% | 57.5% and 47.5% routed | engine and combiner sign-off |
-| Channels between partitions | 12 um at most | 11.9 um | `scripts/check_floorplan.tcl` |
-| SLVT share | 28% at most | 1.3% engine, 1.1% combiner, 6.8% tile routed | [first route](runs/partition_first_route.rst), combiner sign-off |
-| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.19%, tile 2.11% VDD and 2.79% VSS | engine, combiner and tile sign-off |
-| Power | 3 mW an engine SRAM, 2 mW another | engine 19.5 mW with 12.6 mW of macros, combiner 9.7 mW with 4.3 mW of macros, tile 133.4 mW in all | engine, combiner and tile sign-off |
-| DRC, LVS | no error beyond a stock block's | engine and combiner clean; tile 96 DRC markers and 102 shorts at the router's violations | engine, combiner and tile sign-off |
+| Setup and hold, engine | 0 ps at SS and FF | +3.7 ps setup, +3.1 ps hold | [partitions' rebuild](runs/partition_clean_rebuild.rst) |
+| Setup and hold, combiner | 0 ps at SS and FF | +3.2 ps setup, +1.3 ps hold | [partitions' rebuild](runs/partition_clean_rebuild.rst) |
+| Setup and hold, tile | 0 ps at SS and FF | -305.9 ps setup (link port paths), -17.6 ps hold, second pass with router violations | [second pass](runs/tile_second_pass.rst) |
+| Clock arrival, tile | partitions balanced to the top | top registers 489.5 to 623.3 ps (mean 533.3 ps), partitions' registers 512.8 to 547.6 ps, slow corner, routed | [second pass](runs/tile_second_pass.rst) |
+| Utilization | engine 54%, combiner 46% | 54.9% and 47.7% routed | [partitions' rebuild](runs/partition_clean_rebuild.rst) |
+| Channels between partitions | 12 um at most | 11.84 to 11.92 um | `scripts/check_targets.tcl --stage final` |
+| SLVT share | 28% at most | 1.9% engine, 1.1% combiner, 6.8% tile routed | `scripts/check_targets.tcl --stage final` |
+| IR-drop shares | 2.5% through the levels | engine and tile 3.47%, combiner and tile 2.97%, added from the sign-off figures (the check's IR part did not run on this pass) | partitions' and tile sign-off |
+| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.19%, tile 2.50% VDD and 2.78% VSS | partitions' and tile sign-off |
+| Power | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW with 12.6 mW of macros, combiner 9.8 mW with 4.3 mW of macros (rebuild); tile 133.4 mW in all (first pass) | partitions' and tile sign-off |
+| DRC, LVS | no error beyond a stock block's | engine and combiner clean; tile drc not finished on this pass (first pass: 96 markers), 87 shorts at the router's violations | partitions' and tile sign-off |
 | Cells at first synthesis | engine 22,000, combiner 19,000, top 13,000 | 13,459, 21,806, 27,589 | [first synthesis](runs/first_synthesis.rst) |
 
 ## Using the repository
