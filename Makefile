@@ -77,13 +77,20 @@ $(REVB)/rtl/patched.stamp: eco/revb.patch $(wildcard rtl/*.v)
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(REVB) < eco/revb.patch
 	touch $@
 
-# Every level signed off, then the project's own checks on the final layouts
-LEVELS = zgemm_engine zgemm_combiner zgemm_tile
-signoff: final handoff views
+# Revision B layouts: the overflow guard as an ECO on revision A's routed
+# combiner. The tile's ECO is not written yet.
+.PHONY: final-revb
+final-revb: final revb-rtl
+	$(FLOW) eco_revb-zgemm_combiner
+
+# Every level of both revisions signed off, then the project's own checks
+# on revision A's final layouts
+LEVELS = zgemm_engine zgemm_combiner zgemm_tile zgemm_combiner_revb
+signoff: final final-revb handoff views
 	@failed=0; \
 	for level in $(LEVELS); do \
-	    mkdir -p build/flow/$$level/logs; \
-	    signoff run signoff/$$level.toml -j $(NUM_CORES) 2>&1 | tee build/flow/$$level/logs/signoff.log || failed=1; \
+	    mkdir -p build/logs; \
+	    signoff run signoff/$$level.toml -j $(NUM_CORES) 2>&1 | tee build/logs/signoff_$$level.log || failed=1; \
 	done; \
 	tclsh scripts/check_scan.tcl || failed=1; \
 	tclsh scripts/check_flat_timing.tcl || failed=1; \

@@ -22,3 +22,4 @@ These documents describe it:
    interface
    design_review
    integration
+   accumulate_loop

@@ -69,3 +69,10 @@ early: $(addprefix early-,$(LEVELS))
 ci-place: check-zgemm_combiner
 ci: ci-place
 	+$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile early NUM_CORES=$(NUM_CORES)
+
+# Revision B of the combiner: the overflow guard as an ECO on revision A's
+# routed database (flow/revb.mk)
+.PHONY: eco_revb-zgemm_combiner
+eco_revb-zgemm_combiner: gds-zgemm_combiner
+	$(MAKE) --no-print-directory -C $(ROOT) revb-rtl
+	+$(MAKE) --no-print-directory -f $(ROOT)/flow/revb.mk LEVEL=zgemm_combiner NUM_CORES=$(NUM_CORES) eco_revb

@@ -53,6 +53,333 @@ proc terminal_location {terminal} {
     return [list $x $y]
 }
 
+# Return the clock pins of the registers on port paths: those that an input
+# port reaches through logic alone, or that reach an output port. Scan,
+# test, clock and reset ports are left out, and so are the partitions.
+proc port_register_clock_pins {} {
+    set skipped {scan_* test_mode clk_* rst_*}
+    set inputs {}
+    set nets {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set skip 0
+        foreach pattern $skipped {
+            if {[string match $pattern $name]} {
+                set skip 1
+            }
+        }
+        if {$skip} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend nets [[sta::sta_to_db_port $port] getNet]
+        }
+    }
+    set registers {}
+
+    # Trace forward from the inputs
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[sta::object_type $pin] eq "Pin"} {
+            lappend registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+    }
+
+    # Trace back from the outputs through logic
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+            continue
+        }
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend registers $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+
+    set clock_pins [dict create]
+    foreach inst $registers {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        set clock [get_pins -quiet "[$inst getName]/CLK"]
+        if {[llength $clock] == 1} {
+            dict set clock_pins [get_full_name $clock] [$inst findITerm CLK]
+        }
+    }
+    return $clock_pins
+}
+
+# Return the clock cells from a register's clock pin up to the root, the
+# nearest first
+proc clock_path_cells {iterm} {
+    set cells {}
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend cells $inst
+        set iterm "NULL"
+        foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [[$other getMTerm] getName] in {A CLK}} {
+                set iterm $other
+            }
+        }
+    }
+    return $cells
+}
+
+# Swap the clock cells above late port registers to SLVT, the leaves first,
+# until no port register is more than a target (ps) from the clock's mean
+# register arrival at any corner. A cell is swapped only while every port
+# register below it stays within the target on the early side. Threshold
+# swaps keep every outline and pin, so the routed wires stay as they are.
+proc balance_port_skew {clock target} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set port_pins [port_register_clock_pins]
+    puts "eco: [dict size $port_pins] port registers"
+    set swapped [dict create]
+    for {set round 1} {$round <= 6} {incr round} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set offsets [dict create]
+        dict for {pin corners} $pins {
+            set offset {}
+            dict for {corner time} $corners {
+                lappend offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+            }
+            dict set offsets [get_full_name $pin] $offset
+        }
+        set late {}
+        set early 0.0
+        set latest -1e9
+        dict for {pin iterm} $port_pins {
+            if {![dict exists $offsets $pin]} {
+                continue
+            }
+            set offset [dict get $offsets $pin]
+            set latest [expr {max($latest, [tcl::mathfunc::max {*}$offset])}]
+            set early [expr {min($early, [tcl::mathfunc::min {*}$offset])}]
+            if {[tcl::mathfunc::max {*}$offset] > $target} {
+                lappend late $iterm
+            }
+        }
+        puts [format "eco: %s round %d, port registers from %.1f to %.1f ps of the mean, %d later than %.1f ps" \
+            $clock $round $early $latest [llength $late] $target]
+        if {![llength $late]} {
+            break
+        }
+
+        # Pick the lowest cell not yet swapped on each late register's path
+        set picks [dict create]
+        foreach iterm $late {
+            foreach inst [clock_path_cells $iterm] {
+                set master [[$inst getMaster] getName]
+                if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster] && [$db findMaster $faster] ne "NULL"} {
+                    dict set picks [$inst getName] [list $inst $faster]
+                    break
+                }
+            }
+        }
+
+        # Keep the early side: no port register below a pick may be early
+        set below [dict create]
+        dict for {pin iterm} $port_pins {
+            if {![dict exists $offsets $pin]} {
+                continue
+            }
+            foreach inst [clock_path_cells $iterm] {
+                if {[dict exists $picks [$inst getName]]} {
+                    dict lappend below [$inst getName] [tcl::mathfunc::min {*}[dict get $offsets $pin]]
+                }
+            }
+        }
+        set count 0
+        dict for {name pick} $picks {
+            lassign $pick inst faster
+            if {[dict exists $below $name] && [tcl::mathfunc::min {*}[dict get $below $name]] < 10 - $target} {
+                puts "eco: $name kept, a port register below it is early"
+                continue
+            }
+            puts "eco: $name from [[$inst getMaster] getName] to $faster for port skew"
+            $inst swapMaster [$db findMaster $faster]
+            dict set swapped $name 1
+            incr count
+        }
+        if {!$count} {
+            break
+        }
+    }
+    puts "eco: [dict size $swapped] clock cells swapped for port skew"
+}
+
+# Return the nets of pins in a dict of misses, by name
+proc miss_nets {misses} {
+    set nets [dict create]
+    foreach name [dict keys $misses] {
+        set net [get_nets -of_objects [sta::find_pin $name]]
+        dict set nets [get_full_name $net] $net
+    }
+    return $nets
+}
+
+# Tell whether the flow keeps a cell out of use
+proc dont_use {name} {
+    foreach pattern $::env(FLOW_DONT_USE) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Size up each register that drives a slew miss, through the drive
+# strengths of its own function and threshold, until the miss is gone or
+# none is left. A register's output stage is weak, and a stronger one
+# serves a long net better than a buffer beside it. Every register takes
+# the same step at once, so that the timer updates once a step.
+proc size_register_drivers {misses fraction} {
+    set db [ord::get_db]
+    set limits [dict create]
+    dict for {name entry} $misses {
+        dict set limits [get_full_name [get_nets -of_objects [sta::find_pin $name]]] [lindex $entry 0]
+    }
+    set pending [dict create]
+    dict for {name net} [miss_nets $misses] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set master [$inst getMaster]
+        if {[$master isSequential] && [regexp {^(.*)x([0-9]+)(_ASAP7_75t_.*)$} [$master getName] -> family drive suffix]} {
+            dict set pending $name [list $net $inst [$master getName] $family $drive $suffix]
+        }
+    }
+    set sized [dict create]
+    for {set size 2} {$size <= 4 && [dict size $pending]} {incr size} {
+        dict for {name entry} $pending {
+            lassign $entry net inst original family drive suffix
+            set larger [$db findMaster "${family}x$size$suffix"]
+            if {$size > $drive && $larger ne "NULL" && ![dont_use [$larger getName]]} {
+                $inst swapMaster $larger
+                dict set sized [$inst getName] $original
+            }
+        }
+        dict for {name entry} $pending {
+            set net [lindex $entry 0]
+            set worst 0.0
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set worst [expr {max($worst, [get_property $pin slew_max] / [dict get $limits $name])}]
+            }
+            if {$worst <= $fraction} {
+                dict unset pending $name
+            }
+        }
+    }
+    dict for {name original} $sized {
+        puts "eco: $name from $original to [[[[ord::get_db_block] findInst $name] getMaster] getName] for slew"
+    }
+    puts "eco: [dict size $sized] registers sized up, [dict size $pending] of their nets still miss"
+}
+
+# Keep more hold margin on the top's registers that partition outputs
+# feed, by a larger hold uncertainty at their clock pins. The partitions'
+# views give a latest clock-to-output time, so hold on these paths reads
+# better at the top than in flat timing.
+proc widen_partition_hold {extra} {
+    set outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    # Read each clock's own hold uncertainty back, since a pin's replaces it
+    set base [dict create]
+    foreach clock [all_clocks] {
+        dict set base [get_name $clock] 0.0
+    }
+    set file $::env(BUILD_DIR)/eco_constraints.sdc
+    write_sdc -no_timestamp $file
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^set_clock_uncertainty -hold ([0-9.]+) (\S+)$} $line -> value clock]} {
+            dict set base $clock $value
+        }
+    }
+    close $channel
+    # Find every clock pin first, since each new uncertainty makes the
+    # timer search its arrivals again
+    set targets {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[sta::object_type $pin] ne "Pin"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] == 1} {
+            lappend targets $clock_pin [dict get $base [get_name $clocks]]
+        }
+    }
+    foreach {clock_pin uncertainty} $targets {
+        set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $clock_pin
+    }
+    puts "eco: [expr {[llength $targets] / 2}] registers fed from partition outputs keep $extra ps more hold margin"
+}
+
+# Tell whether a point (um) lies on a partition or macro, where no row is
+proc over_block {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # A pin within 1% of its slew or capacitance limit counts as a miss, because
 # sign-off's own extraction differs from the flow's by about 0.1%
 set guard 0.01
@@ -78,16 +405,26 @@ if {[info exists ::env(ECO_ROUND)]} {
     read_constraints $::env(SDC_FILE)
     report_figures "swapped"
     set setup_before [worst_slack max]
+    if {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)]} {
+        widen_partition_hold $::env(ECO_PARTITION_HOLD_MARGIN)
+    }
+
+    # Release the nets that placement planned and kept from repair. This
+    # is the last repair, and the misses on them are its to fix.
+    set released 0
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr released
+        }
+    }
+    puts "eco: $released nets released from dont-touch"
 
     # Collect the nets with misses
     set slew_misses [pins_near_limit max_slew [expr {1 - $guard}]]
     set capacitance_misses [pins_near_limit max_capacitance [expr {1 - $guard}]]
     set hold_before [worst_slack min]
-    set nets [dict create]
-    foreach name [concat [dict keys $slew_misses] [dict keys $capacitance_misses]] {
-        set net [get_nets -of_objects [sta::find_pin $name]]
-        dict set nets [get_full_name $net] $net
-    }
+    set nets [miss_nets [dict merge $slew_misses $capacitance_misses]]
     puts [format "eco: %d slew and %d capacitance misses on %d nets, worst hold slack %.1f ps" \
         [dict size $slew_misses] [dict size $capacitance_misses] [dict size $nets] $hold_before]
     if {![dict size $nets] && $hold_before >= 0} {
@@ -115,6 +452,16 @@ if {[info exists ::env(ECO_ROUND)]} {
         }
     }
     global_route -start_incremental
+
+    # Size up registers that drive misses, then collect what is left
+    if {[info exists ::env(ECO_SIZE_REGISTERS)] && $::env(ECO_SIZE_REGISTERS)} {
+        size_register_drivers $slew_misses 0.95
+        set slew_misses [pins_near_limit max_slew [expr {1 - $guard}]]
+        set capacitance_misses [pins_near_limit max_capacitance [expr {1 - $guard}]]
+        set nets [miss_nets [dict merge $slew_misses $capacitance_misses]]
+        puts [format "eco: %d slew and %d capacitance misses on %d nets after sizing" \
+            [dict size $slew_misses] [dict size $capacitance_misses] [dict size $nets]]
+    }
 
     # Buffer the far loads of each net: those within 5% of the slew limit,
     # or for a capacitance miss alone the farther half. The buffer stands at
@@ -167,6 +514,9 @@ if {[info exists ::env(ECO_ROUND)]} {
                 set nearest $distance
                 set location [list $x $y]
             }
+        }
+        if {[over_block {*}$location]} {
+            set location [list $driver_x $driver_y]
         }
         set inserted [insert_buffer -buffer_cell $buffer -load_pins $far -location $location \
             -buffer_name eco_buffer_$index -net_name eco_net_$index]
@@ -256,7 +606,7 @@ if {[info exists ::env(ECO_ROUND)]} {
 
     # Detailed route with the routing stage's settings
     set_thread_count $::env(NUM_CORES)
-    detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/reports/5_eco_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
     puts "eco: $violations router violations"
     dict for {name rule} $rules {
@@ -420,6 +770,12 @@ dict for {name inst} $drivers {
 }
 report_figures "slew repaired"
 report_check_types -max_slew -violators
+
+# Bring late port registers back toward the mean arrival
+if {[info exists ::env(ECO_PORT_SKEW)]} {
+    balance_port_skew clk_core $::env(ECO_PORT_SKEW)
+    report_figures "port skew"
+}
 
 # Note the swaps, and check that no cell changed its outline
 set swaps [dict create]

@@ -11,11 +11,15 @@ endif
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)/$(LEVEL)/config.mk
 include $(PLATFORM_DIR)/config.mk
-# Settings of the detailed route and the ECO only, which rerun those
-# stages alone when they change
+# Settings of the detailed route and of the ECO, which rerun those stages
+# and the ones after them when they change
 ROUTE_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/route.mk)
 ifneq ($(ROUTE_SETTINGS),)
 include $(ROUTE_SETTINGS)
+endif
+ECO_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/eco.mk)
+ifneq ($(ECO_SETTINGS),)
+include $(ECO_SETTINGS)
 endif
 
 NUM_CORES ?= 8
@@ -145,7 +149,7 @@ $(B)/5_route.stamp: $(B)/5_global_route.stamp $(FLOW_DIR)/route.tcl $(ROUTE_SETT
 $(B)/5_route.odb: $(B)/5_route.stamp | $(B)/5_global_route.odb
 	$(call openroad_stage,route,5_route)
 
-$(B)/5_eco.stamp: $(B)/5_route.stamp $(FLOW_DIR)/eco.tcl FORCE
+$(B)/5_eco.stamp: $(B)/5_route.stamp $(FLOW_DIR)/eco.tcl $(ECO_SETTINGS) FORCE
 	$(stamp)
 
 $(B)/5_eco.odb: $(B)/5_eco.stamp | $(B)/5_route.odb
