@@ -251,8 +251,10 @@ The first full pass was reviewed from its run records and sign-off reports.
        (flow/zgemm_tile/link.tcl). Leaves with port registers are aimed 10 ps
        ahead of the mean arrival.
      - tile closure pass, placement and clock tree
-       (runs/tile_closure_pass.rst)
-     - planned
+       (runs/tile_closure_pass.rst), closure ECO (runs/tile_closure_eco.rst)
+     - open (setup passes; port skew 52.4 ps at FF and 231 slew misses on
+       first stages, which the ECO fixes before a route that has not
+       converged)
    * - 2
      - Every link flop came with an inverter (2,176 cells), since the kit's
        flops have only QN, while the requirements allow two flop stages and
@@ -334,8 +336,10 @@ The first full pass was reviewed from its run records and sign-off reports.
      - medium
      - The ECO's buffering round now always runs, and the top's hold repair
        keeps 15 ps.
-     - tile closure pass, sign-off slack
-     - planned
+     - tile closure pass, sign-off slack, closure ECO
+       (runs/tile_closure_eco.rst)
+     - open (-5.1 ps at FF on 13 link inputs; the ECO's hold repair has not
+       reached a routed database)
    * - 10
      - Clock slew reached 107 ps at TT against 60 ps on 40 operand-register
        clock pins.
@@ -378,8 +382,10 @@ and the changed plan alone.
        clock root, and nothing aims them at the mean.
      - medium
      - Leaves with port registers are aimed 10 ps ahead of the mean arrival.
-     - clock tree of the closure pass, sign-off clocks
-     - open (passes at SS, 52.4 ps at FF against 46.9 ps)
+     - clock tree of the closure pass, sign-off clocks, closure ECO
+       (runs/tile_closure_eco.rst)
+     - open (passes at SS, 52.4 ps at FF against 46.9 ps; SLVT swaps on 26
+       clock cells give 36.0 ps in the ECO, not yet routed)
    * - 3
      - Link input hold at FF: the path from pin to first flop is about 10 ps,
        but the flop may be clocked up to 46.85 ps after the mean.
@@ -387,7 +393,7 @@ and the changed plan alone.
      - The 10 ps early aim covers it, and hold repair may add buffers between
        the input buffer and the first flop.
      - sign-off slack of the closure pass
-     - planned
+     - open (-5.1 ps at FF on 13 link inputs)
    * - 4
      - The specification gave two dies, two strip widths and stale track
        counts.

@@ -55,6 +55,11 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `tile_closure_pass`_ (placed)         zgemm_tile      placed     49.1      0.0        --         --        --    --
 `tile_closure_pass`_ (tree)           zgemm_tile      repaired   5.5       0.0        7.6        --        --    --
 `tile_closure_pass`_ (global)         zgemm_tile      global     0.7       0.0        15.0       0         --    --
+`tile_closure_pass`_ (final)          zgemm_tile      final      6.9       0.0        -2.2       0         0     --
+`tile_closure_eco`_ (margin 20)       zgemm_tile      eco        --        --         --         --        stop  --
+`tile_closure_eco`_ (margin 5)        zgemm_tile      eco        --        --         --         --        stop  --
+`tile_closure_eco`_ (rerouted)        zgemm_tile      eco        --        --         --         --        stop  --
+`revb_combiner_eco`_ (revision B)     zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -79,6 +84,8 @@ Record                                Level           Stage      WNS (ps)  TNS (
 .. _partition_clean_rebuild: partition_clean_rebuild.rst
 .. _tile_second_pass: tile_second_pass.rst
 .. _tile_closure_pass: tile_closure_pass.rst
+.. _tile_closure_eco: tile_closure_eco.rst
+.. _revb_combiner_eco: revb_combiner_eco.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.
@@ -93,8 +100,9 @@ Records that decided something without a layout run of their own:
 `partition_abstract_m5 <partition_abstract_m5.rst>`_,
 `tile_view_flat_timing <tile_view_flat_timing.rst>`_,
 `tile_ir_grid <tile_ir_grid.rst>`_,
-`write_stage_schedule <write_stage_schedule.rst>`_ and
-`revb_bench <revb_bench.rst>`_.
+`write_stage_schedule <write_stage_schedule.rst>`_,
+`revb_bench <revb_bench.rst>`_ and
+`accumulate_loop <accumulate_loop.rst>`_.
 The file signoff.csv holds the sign-off figures that the record check
 compares, as ``signoff run --record`` writes them. Sign-off rows read the
 whole ``signoff run`` of the level, and their DRC

@@ -12,6 +12,20 @@ zgemm_combiner,setup_slack_ns,0.00299
 zgemm_combiner,synth_cells,21804
 zgemm_combiner,timed_endpoints,12200
 zgemm_combiner,wire_length_um,175793
+zgemm_combiner_revb,bench_cycles_per_element,56
+zgemm_combiner_revb,cell_area_um2,3188.59
+zgemm_combiner_revb,core_area_um2,13236.7
+zgemm_combiner_revb,die_area_um2,13751.8
+zgemm_combiner_revb,eco_cells_added_or_moved,23
+zgemm_combiner_revb,excepted_endpoints,10
+zgemm_combiner_revb,exceptions,3
+zgemm_combiner_revb,hold_slack_ns,0.004335
+zgemm_combiner_revb,period_ns,0.937
+zgemm_combiner_revb,power_mw,9.85342
+zgemm_combiner_revb,setup_slack_ns,0.002735
+zgemm_combiner_revb,synth_cells,22040
+zgemm_combiner_revb,timed_endpoints,12230
+zgemm_combiner_revb,wire_length_um,176991
 zgemm_engine,bench_cycles_per_element,56
 zgemm_engine,cell_area_um2,2033.44
 zgemm_engine,core_area_um2,5835.18

@@ -23,13 +23,16 @@ the partitions are in [doc/images](doc/images).
 The RTL is frozen (see below). The RTL, the reference model, the testbench,
 the constraints and the flow are complete for every level. Revision B, the
 overflow guard, exists as an RTL patch with its model, bench runs and
-sign-off configurations; its layout ECO is not built yet.
+sign-off configurations. Its combiner is built as an ECO on revision A's
+routed combiner and signed off; its tile ECO is not written yet.
 
 | Level | Layout | Whole `signoff run` | Open items |
 |---|---|---|---|
 | `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 28 checks, figures recorded | none |
 | `zgemm_combiner` | routed with its closure outline (147.2 x 93.4 um), GDS, views | **SIGNOFF PASS**, 27 checks, figures recorded | none |
-| `zgemm_tile` | closure pass routed to GDS: no global-route overflow, no router violation | run without drc and the RTL checks, not recorded: routing, lvs, ir, power and setup pass; hold -5.1 ps at FF on 13 link inputs, 559 slew pins, port skew 52.4 ps against 46.9 ps at FF | hold, slew, port skew, drc, a recorded whole run |
+| `zgemm_tile` | closure pass routed to GDS: no global-route overflow, no router violation | run without drc and the RTL checks, not recorded: routing, lvs, ir, power and setup pass; hold -5.1 ps at FF on 13 link inputs, 559 slew pins, port skew 52.4 ps against 46.9 ps at FF | hold, slew, port skew, drc, a recorded whole run; the ECO that fixes the first three does not route clean yet |
+| `zgemm_combiner`, revision B | revision A's layout with the guard added by ECO (23 cells) | **SIGNOFF PASS**, 29 checks, figures recorded | none |
+| `zgemm_tile`, revision B | not built | not run | the tile's ECO, after revision A's tile passes |
 
 ![Tile, closure pass routed](doc/images/zgemm_tile.png)
 
@@ -74,6 +77,21 @@ and FF on the link's late leaves. Flat timing finds only
 hold problems (-8.4 ps on a link input, -0.2 ps from the combiner to the
 result port).
 
+The ECO stage on the routed tile ([closure ECO](runs/tile_closure_eco.rst))
+now fixes all three of those classes before its route: SLVT swaps of 26
+clock cells bring the link strips' leaves within 36.0 ps of the mean,
+254 link first stages are sized up and 36 buffers split what is left of
+the 624 slew misses, and hold repair keeps 5 ps more on registers that
+partition outputs feed. Its detailed route of the changed nets stopped at
+51 to 56 violations on M2 in three attempts, so none of this has reached
+a routed database yet, and the figures above are still the closure
+pass's.
+
+The combiner of revision B ([ECO](runs/revb_combiner_eco.rst)) adds 23
+cells to revision A's routed combiner, reroutes 248 nets and passes its
+whole sign-off run (setup +2.7 ps, hold +4.3 ps). A note on the one-cycle
+accumulate loop is in [doc/accumulate_loop.rst](doc/accumulate_loop.rst).
+
 The tile is **not signed off**. Its open items stand in
 [signoff/pending](signoff/pending) with their figures, and
 [runs/](runs/README.rst) holds the runs table and the record of each
@@ -109,6 +127,8 @@ commit `0478920`.
 | Coverage | 90% of lines and branches | 99.4% and 99.1% | `signoff run --only coverage` (in CI) |
 | Setup and hold, engine | 0 ps at SS and FF | +3.7 ps setup, +3.1 ps hold | engine sign-off, runs/signoff.csv |
 | Setup and hold, combiner | 0 ps at SS and FF | +3.0 ps setup, +4.4 ps hold | combiner sign-off, runs/signoff.csv |
+| Setup and hold, combiner, revision B | 0 ps at SS and FF | +2.7 ps setup, +4.3 ps hold | revision B combiner sign-off at commit `d1d7ea5`, runs/signoff.csv |
+| ECO cells, combiner, revision B | 250 added or moved at most | 23 | revision B combiner sign-off, goals |
 | Setup and hold, tile | 0 ps at SS and FF | closure pass sign-off (not recorded): setup passes, hold -5.1 ps at FF on 13 link inputs; flat timing hold -8.4 ps | [closure pass](runs/tile_closure_pass.rst), [second pass](runs/tile_second_pass.rst) |
 | Clock arrival, tile | partitions balanced to the top, port registers within 46.9 ps of the mean | top registers 483.4 to 546.3 ps (mean 519.8 ps), partitions' registers 512.7 to 535.4 ps, slow corner, clock tree of the closure pass | [closure pass](runs/tile_closure_pass.rst) |
 | Utilization | engine 54%, combiner 46% | 54.1% and 47.6% routed, flow's final report | partitions' rebuild |
@@ -132,7 +152,8 @@ sign-off. The picture script also needs ImageMagick's `convert`.
 | `make test` | The continuous-integration run: model tests, the case check, lock, design, bench, mutants and coverage through `signoff`, the latency, four-state and plane read order checks, and the combiner and the engine through global placement with the combiner's floorplan check and the early sign-off of every level (about 15 minutes on 8 cores) |
 | `make place` | Every level through global placement (the top needs the routed partitions' views) |
 | `make final` | Every level to GDS, with the partitions' LEF and Liberty views |
-| `make signoff` | `make final`, then `signoff run` of every level and the project's own checks |
+| `make final-revb` | Revision B's combiner, by ECO on revision A's routed combiner |
+| `make signoff` | `make final` and `make final-revb`, then `signoff run` of every level of both revisions (the tile's revision B not yet) and the project's own checks |
 | `make handoff` | The hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
 | `make revb-rtl` | Revision B's RTL, `eco/revb.patch` applied to a copy in `build/revb/rtl` |
 | `make function-revb` | Lock, design, bench, mutants and coverage of revision B through `signoff` (about 16 minutes on 4 cores) |
