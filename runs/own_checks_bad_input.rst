@@ -75,3 +75,19 @@ Mutant  Change                                            Why no port shows it
 99      staging room ignores a bank reservation           it would need three slicer reads of one bank in a row, and the slicer frames never reserve a bank more than two cycles running
 101     partial-sum word written on the last pass too     the extra write is overwritten by the element's first pass of the next job before any read
 ======  ================================================  ==================================================
+
+Shared procedures
+-----------------
+
+The procedures that the checks share (the failure line, tool runs under a
+time-out, option reading, design file lists and netlist merging) stand in
+scripts/check_common.tcl since the commit that added it. With that change,
+the bad inputs above for element latency and four-state reset were run again
+(all except the STATUS bit without a reset, whose changed bit is not
+recorded), and each failed with the same message as before: ``--limit 14``
+gives 15 cycles against 14, and two extra result registers give 17 against
+16. The help text and the option errors of all six scripts were compared
+with the previous versions and are identical. scripts/check_plane_reads.tcl
+failed on a missing RTL folder and on ``--timeout 2``. Flat timing, scan and
+targets were run only on inputs that fail early (a missing folder, a file
+that is not a database, a missing tool), not on the layouts.

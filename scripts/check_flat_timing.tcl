@@ -275,34 +275,10 @@ if {[info exists ::env(FLAT_DATABASE)]} {
     exit 0
 }
 
-proc fail {message} {
-    puts "FLAT-TIMING FAIL: $message"
-    exit 1
-}
-
-# Run a tool, echo its lines as they come and fail on a bad exit
-proc run_tool {label timeout command} {
-    puts "flat_timing: $label"
-    if {[catch {open |[list timeout $timeout {*}$command 2>@1] r} channel]} {
-        fail "$label did not start: $channel"
-    }
-    set lines {}
-    while {[gets $channel line] >= 0} {
-        puts "  $line"
-        lappend lines $line
-    }
-    if {[catch {close $channel} message options]} {
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
-            fail "$label timed out after $timeout s"
-        }
-        if {[lindex $code 0] eq "CHILDSTATUS"} {
-            fail "$label exited with status [lindex $code 2]"
-        }
-        fail "$label failed: $message"
-    }
-    return $lines
-}
+# Common procedures, with this check's prefixes
+set fail_prefix "FLAT-TIMING FAIL:"
+set progress_prefix flat_timing:
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Kit Liberty of a corner. The clock gate's falling arcs carry a condition
 # that OpenSTA applies to the default arc too, so a gate held open by
@@ -358,39 +334,20 @@ set signoff build/signoff
 set flow build/flow
 set jobs 2
 set timeout 1800
-for {set i 0} {$i < [llength $argv]} {incr i} {
-    set option [lindex $argv $i]
-    if {$option eq "--help"} {
-        puts $usage
-        exit 0
-    }
-    if {$i + 1 >= [llength $argv]} {
-        puts $usage
-        fail "option $option needs a value or is unknown"
-    }
-    set value [lindex $argv [incr i]]
-    switch -- $option {
-        --views {set views $value}
-        --mode {lappend modes $value}
-        --corner {lappend corners $value}
-        --signoff {set signoff $value}
-        --flow {set flow $value}
-        --jobs {set jobs $value}
-        --timeout {set timeout $value}
-        default {
-            puts $usage
-            fail "unknown option $option"
-        }
-    }
+read_options $usage $argv {
+    --views {set views $value}
+    --mode {lappend modes $value}
+    --corner {lappend corners $value}
+    --signoff {set signoff $value}
+    --flow {set flow $value}
+    --jobs {set jobs $value}
+    --timeout {set timeout $value}
 }
 if {$views ni {final placed}} {
     fail "--views takes final or placed, not '$views'"
 }
-foreach {name value} [list --jobs $jobs --timeout $timeout] {
-    if {![string is integer -strict $value] || $value < 1} {
-        fail "$name takes a positive number, not '$value'"
-    }
-}
+require_positive --jobs $jobs
+require_positive --timeout $timeout
 if {$jobs > 4} {
     fail "--jobs is at most 4"
 }
@@ -402,13 +359,9 @@ if {![llength $corners]} {
 }
 
 # Check the tools
-foreach tool {sta timeout} {
-    if {[auto_execok $tool] eq ""} {
-        fail "$tool is not on PATH"
-    }
-}
-if {$views eq "placed" && [auto_execok openroad] eq ""} {
-    fail "openroad is not on PATH"
+require_tools {sta timeout}
+if {$views eq "placed"} {
+    require_tools openroad
 }
 set work build/checks2/flat_timing/$views
 file mkdir $work

@@ -18,34 +18,10 @@ set usage {usage: tclsh scripts/check_latency.tcl [options]
   --timeout SECONDS    time allowed to each tool run (default 900)
   --help               print this text}
 
-proc fail {message} {
-    puts "LATENCY FAIL: $message"
-    exit 1
-}
-
-# Run a tool, echo its lines as they come and fail on a bad exit
-proc run_tool {label timeout command} {
-    puts "latency: $label"
-    if {[catch {open |[list timeout $timeout {*}$command 2>@1] r} channel]} {
-        fail "$label did not start: $channel"
-    }
-    set lines {}
-    while {[gets $channel line] >= 0} {
-        puts "  $line"
-        lappend lines $line
-    }
-    if {[catch {close $channel} message options]} {
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
-            fail "$label timed out after $timeout s"
-        }
-        if {[lindex $code 0] eq "CHILDSTATUS"} {
-            fail "$label exited with status [lindex $code 2]"
-        }
-        fail "$label failed: $message"
-    }
-    return $lines
-}
+# Common procedures, with this check's prefixes
+set fail_prefix "LATENCY FAIL:"
+set progress_prefix latency:
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Count the words of a hex file as $readmemh reads them
 proc hex_words {path} {
@@ -67,91 +43,6 @@ proc hex_words {path} {
     return $words
 }
 
-# Merge netlists into one file. Each netlist of the hierarchy carries its own
-# copy of the common wrappers (clock_gate, sram_64x256), so a module is written
-# once and every further copy must match the first.
-proc merge_netlists {netlists merged} {
-    set seen [dict create]
-    set out [open $merged w]
-    foreach path $netlists {
-        if {[catch {open $path r} channel]} {
-            fail "cannot read $path"
-        }
-        set pending {}
-        set name ""
-        while {[gets $channel line] >= 0} {
-            if {$name eq ""} {
-                if {[regexp {^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)} $line -> name]} {
-                    set body [list $line]
-                } else {
-                    lappend pending $line
-                }
-                continue
-            }
-            lappend body $line
-            if {[regexp {^\s*endmodule\M} $line]} {
-                set text [join $body \n]
-                if {![dict exists $seen $name]} {
-                    dict set seen $name $text
-                    puts $out [join $pending \n]
-                    puts $out $text
-                } elseif {[dict get $seen $name] ne $text} {
-                    close $out
-                    fail "module $name of $path differs from its copy in an earlier netlist"
-                }
-                set pending {}
-                set name ""
-            }
-        }
-        close $channel
-        if {$name ne ""} {
-            close $out
-            fail "$path ends inside module $name"
-        }
-        puts $out [join $pending \n]
-    }
-    close $out
-    return [dict size $seen]
-}
-
-# Give the LVT and SLVT cells the RVT models under their own names, because
-# the kit has Verilog for RVT cells alone and the flavors differ only in speed
-proc kit_cell_models {work} {
-    global env
-    if {![info exists env(FLOW_HOME)]} {
-        fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
-    }
-    set directory $env(FLOW_HOME)/platforms/asap7/verilog/stdcell
-    set models [lsort [glob -nocomplain -- $directory/asap7sc7p5t_*_RVT_*.v]]
-    if {[llength $models] == 0} {
-        fail "no RVT cell models under $directory"
-    }
-    set files $models
-    foreach flavor {L SL} {
-        set path $work/cells_$flavor.v
-        set out [open $path w]
-        foreach model $models {
-            set channel [open $model r]
-            set primitive 0
-            while {[gets $channel line] >= 0} {
-                if {[regexp {^\s*primitive\M} $line]} {
-                    set primitive 1
-                }
-                if {!$primitive} {
-                    puts $out [regsub -all {_ASAP7_75t_R\M} $line _ASAP7_75t_$flavor]
-                }
-                if {[regexp {^\s*endprimitive\M} $line]} {
-                    set primitive 0
-                }
-            }
-            close $channel
-        }
-        close $out
-        lappend files $path
-    }
-    return $files
-}
-
 # Work from the repository root
 cd [file dirname [file dirname [file normalize [info script]]]]
 
@@ -164,69 +55,27 @@ set read_enable dut.u_engine0.u_row_real.read_enable
 set read_address dut.u_engine0.u_row_real.read_address
 set read_tag dut.u_engine0.rd_last_q
 set timeout 900
-for {set i 0} {$i < [llength $argv]} {incr i} {
-    set option [lindex $argv $i]
-    switch -- $option {
-        --help {
-            puts $usage
-            exit 0
-        }
-    }
-    if {$i + 1 >= [llength $argv]} {
-        puts $usage
-        fail "option $option needs a value or is unknown"
-    }
-    set value [lindex $argv [incr i]]
-    switch -- $option {
-        --case {set case $value}
-        --limit {set limit $value}
-        --files {lappend patterns $value}
-        --netlist {lappend netlists $value}
-        --read-enable {set read_enable $value}
-        --read-address {set read_address $value}
-        --read-tag {set read_tag $value}
-        --timeout {set timeout $value}
-        default {
-            puts $usage
-            fail "unknown option $option"
-        }
-    }
+read_options $usage $argv {
+    --case {set case $value}
+    --limit {set limit $value}
+    --files {lappend patterns $value}
+    --netlist {lappend netlists $value}
+    --read-enable {set read_enable $value}
+    --read-address {set read_address $value}
+    --read-tag {set read_tag $value}
+    --timeout {set timeout $value}
 }
-if {![string is integer -strict $limit] || $limit < 1} {
-    fail "--limit takes a positive number of cycles, not '$limit'"
-}
-if {![string is integer -strict $timeout] || $timeout < 1} {
-    fail "--timeout takes a positive number of seconds, not '$timeout'"
-}
+require_positive --limit $limit cycles
+require_positive --timeout $timeout seconds
 
 # Check the tools
-foreach tool {iverilog vvp timeout stdbuf} {
-    if {[auto_execok $tool] eq ""} {
-        fail "$tool is not on PATH"
-    }
-}
+require_tools {iverilog vvp timeout stdbuf}
 catch {exec iverilog -V} version
 puts "latency: [lindex [split $version \n] 0]"
 
 # Collect the design files
-if {[llength $patterns] == 0 && [llength $netlists] == 0} {
-    set patterns {rtl/*.v models/*.v}
-}
-set files {}
-foreach pattern $patterns {
-    set matched [lsort [glob -nocomplain -- $pattern]]
-    if {[llength $matched] == 0} {
-        fail "no file matches $pattern"
-    }
-    lappend files {*}$matched
-}
 set work build/checks/latency
-file mkdir $work
-if {[llength $netlists] > 0} {
-    set modules [merge_netlists $netlists $work/netlist.v]
-    puts "latency: [llength $netlists] netlists merged into $work/netlist.v, $modules modules"
-    lappend files $work/netlist.v {*}[kit_cell_models $work]
-}
+set files [design_files $patterns $netlists $work]
 set bench tests/latency/latency_tb.sv
 if {![file readable $bench]} {
     fail "cannot read $bench"

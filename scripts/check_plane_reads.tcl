@@ -9,34 +9,10 @@ set usage {usage: tclsh scripts/check_plane_reads.tcl [options]
   --timeout SECONDS    time allowed to each tool run (default 900)
   --help               print this text}
 
-proc fail {message} {
-    puts "PLANE READS FAIL: $message"
-    exit 1
-}
-
-# Run a tool, echo its lines as they come and fail on a bad exit
-proc run_tool {label timeout command} {
-    puts "plane reads: $label"
-    if {[catch {open |[list timeout $timeout {*}$command 2>@1] r} channel]} {
-        fail "$label did not start: $channel"
-    }
-    set lines {}
-    while {[gets $channel line] >= 0} {
-        puts "  $line"
-        lappend lines $line
-    }
-    if {[catch {close $channel} message options]} {
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
-            fail "$label timed out after $timeout s"
-        }
-        if {[lindex $code 0] eq "CHILDSTATUS"} {
-            fail "$label exited with status [lindex $code 2]"
-        }
-        fail "$label failed: $message"
-    }
-    return $lines
-}
+# Common procedures, with this check's prefixes
+set fail_prefix "PLANE READS FAIL:"
+set progress_prefix "plane reads:"
+source [file join [file dirname [info script]] check_common.tcl]
 
 cd [file dirname [file dirname [file normalize [info script]]]]
 

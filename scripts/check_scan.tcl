@@ -40,37 +40,10 @@ set hierarchy {
 }
 set chain_limit 1000
 
-proc fail {message} {
-    puts "SCAN FAIL: $message"
-    exit 1
-}
-
-# Run a tool and return its lines. A time-out, a crash or a bad exit raises
-# an error. Lines that match quiet are kept but not echoed.
-proc run_tool {label timeout command {quiet {^$}}} {
-    puts "scan: $label"
-    if {[catch {open |[list timeout $timeout {*}$command 2>@1] r} channel]} {
-        error "$label did not start: $channel"
-    }
-    set lines {}
-    while {[gets $channel line] >= 0} {
-        if {![regexp $quiet $line]} {
-            puts "  $line"
-        }
-        lappend lines $line
-    }
-    if {[catch {close $channel} message options]} {
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
-            error "$label timed out after $timeout s"
-        }
-        if {[lindex $code 0] eq "CHILDSTATUS"} {
-            error "$label exited with status [lindex $code 2]"
-        }
-        error "$label failed: $message"
-    }
-    return $lines
-}
+# Common procedures, with this check's prefixes
+set fail_prefix "SCAN FAIL:"
+set progress_prefix scan:
+source [file join [file dirname [info script]] check_common.tcl]
 
 # Ports and cell instances of each module of a netlist
 proc read_netlist {path} {
@@ -317,8 +290,8 @@ proc check_level {level} {
             }
             set netlist $work/$member.v
             file delete -force $netlist
-            run_tool "writing $netlist from $odb" $timeout \
-                [list env SCAN_DATABASE=$odb SCAN_NETLIST=$netlist openroad -no_init -no_splash -threads 1 -exit $script]
+            tool_lines "writing $netlist from $odb" $timeout \
+                [list env SCAN_DATABASE=$odb SCAN_NETLIST=$netlist openroad -no_init -no_splash -threads 1 -exit $script] -quiet {^$}
             if {![file exists $netlist]} {
                 error "openroad wrote no $netlist"
             }
@@ -470,16 +443,16 @@ proc check_level {level} {
     set macros [lsearch -all -inline -not -glob [glob -nocomplain models/*.v] *_ASAP7_75t_R.v]
     set image $work/scan_tb.vvp
     file delete -force $image
-    set lines [run_tool "compiling with Icarus" $timeout [list iverilog -g2012 -o $image -s scan_tb \
-        -Pscan_tb.CHAINS=$width -Pscan_tb.CYCLES=$cycles {*}$cells {*}$macros {*}$files $wrapper tests/scan/scan_tb.sv]]
+    set lines [tool_lines "compiling with Icarus" $timeout [list iverilog -g2012 -o $image -s scan_tb \
+        -Pscan_tb.CHAINS=$width -Pscan_tb.CYCLES=$cycles {*}$cells {*}$macros {*}$files $wrapper tests/scan/scan_tb.sv] -quiet {^$}]
     if {[llength $lines]} {
         error "iverilog printed [llength $lines] lines, such as: [lindex $lines 0]"
     }
     if {![file exists $image]} {
         error "iverilog wrote no $image"
     }
-    set lines [run_tool "simulating $cycles shift cycles" $timeout \
-        [list stdbuf -oL vvp -n $image +pattern=$pattern] {^S \d+ }]
+    set lines [tool_lines "simulating $cycles shift cycles" $timeout \
+        [list stdbuf -oL vvp -n $image +pattern=$pattern] -quiet {^S \d+ }]
 
     # Collect the samples of each chain
     set outputs [lrepeat $width ""]
@@ -576,44 +549,25 @@ set tables [dict create]
 set flow build/flow
 set margin 32
 set timeout 1800
-for {set i 0} {$i < [llength $argv]} {incr i} {
-    set option [lindex $argv $i]
-    if {$option eq "--help"} {
-        puts $usage
-        exit 0
-    }
-    if {$i + 1 >= [llength $argv]} {
-        puts $usage
-        fail "option $option needs a value or is unknown"
-    }
-    set value [lindex $argv [incr i]]
-    switch -- $option {
-        --level {lappend chosen $value}
-        --database {set database $value}
-        --netlist - --chains {
-            if {![regexp {^([^=]+)=(.+)$} $value -> key path]} {
-                fail "$option takes LEVEL=FILE, not '$value'"
-            }
-            if {$option eq "--netlist"} {
-                dict set netlists $key $path
-            } else {
-                dict set tables $key $path
-            }
+read_options $usage $argv {
+    --level {lappend chosen $value}
+    --database {set database $value}
+    --netlist - --chains {
+        if {![regexp {^([^=]+)=(.+)$} $value -> key path]} {
+            fail "$option takes LEVEL=FILE, not '$value'"
         }
-        --flow {set flow $value}
-        --margin {set margin $value}
-        --timeout {set timeout $value}
-        default {
-            puts $usage
-            fail "unknown option $option"
+        if {$option eq "--netlist"} {
+            dict set netlists $key $path
+        } else {
+            dict set tables $key $path
         }
     }
+    --flow {set flow $value}
+    --margin {set margin $value}
+    --timeout {set timeout $value}
 }
-foreach {name value} [list --margin $margin --timeout $timeout] {
-    if {![string is integer -strict $value] || $value < 1} {
-        fail "$name takes a positive number, not '$value'"
-    }
-}
+require_positive --margin $margin
+require_positive --timeout $timeout
 if {[llength $chosen] == 0} {
     set chosen $levels
 }
@@ -624,11 +578,7 @@ foreach level $chosen {
 }
 
 # Check the tools
-foreach tool {iverilog vvp timeout stdbuf openroad} {
-    if {[auto_execok $tool] eq ""} {
-        fail "$tool is not on PATH"
-    }
-}
+require_tools {iverilog vvp timeout stdbuf openroad}
 catch {exec iverilog -V} version
 puts "scan: [lindex [split $version \n] 0]"
 

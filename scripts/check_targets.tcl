@@ -97,10 +97,10 @@ set drop_limit 2.5
 set failures 0
 set items 0
 
-proc fail {message} {
-    puts "TARGETS FAIL: $message"
-    exit 1
-}
+# Common procedures, with this check's prefixes
+set fail_prefix "TARGETS FAIL:"
+set progress_prefix targets:
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc result {ok text} {
     global failures items
@@ -113,41 +113,14 @@ proc result {ok text} {
     }
 }
 
-# Run a tool and return its lines. A time-out, a crash or a bad exit raises
-# an error, which the caller turns into a failed item.
-proc run_tool {label timeout command} {
-    puts "targets: $label"
-    if {[catch {open |[list timeout $timeout {*}$command 2>@1] r} channel]} {
-        error "$label did not start: $channel"
-    }
-    set lines {}
-    while {[gets $channel line] >= 0} {
-        lappend lines $line
-    }
-    if {[catch {close $channel} message options]} {
-        foreach line [lrange $lines end-9 end] {
-            puts "  $line"
-        }
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 124} {
-            error "$label timed out after $timeout s"
-        }
-        if {[lindex $code 0] eq "CHILDSTATUS"} {
-            error "$label exited with status [lindex $code 2]"
-        }
-        error "$label failed: $message"
-    }
-    return $lines
-}
-
 # Figures of one placed or routed database
 proc database_figures {level path} {
     global timeout script
     if {![file exists $path]} {
         error "$path does not exist"
     }
-    set lines [run_tool "reading $path" $timeout \
-        [list env TARGETS_DATABASE=$path openroad -no_init -no_splash -threads 1 -exit $script]]
+    set lines [tool_lines "reading $path" $timeout \
+        [list env TARGETS_DATABASE=$path openroad -no_init -no_splash -threads 1 -exit $script] -tail 10]
     set figures [dict create]
     foreach line $lines {
         if {[regexp {^FIGURE (\S+) (\S+)$} $line -> name value]} {
@@ -251,28 +224,12 @@ set only {utilization channels slvt ir}
 set flow build/flow
 set reports build/signoff
 set timeout 600
-for {set i 0} {$i < [llength $argv]} {incr i} {
-    set option [lindex $argv $i]
-    if {$option eq "--help"} {
-        puts $usage
-        exit 0
-    }
-    if {$i + 1 >= [llength $argv]} {
-        puts $usage
-        fail "option $option needs a value or is unknown"
-    }
-    set value [lindex $argv [incr i]]
-    switch -- $option {
-        --stage {set stage $value}
-        --only {set only [split $value ,]}
-        --flow {set flow $value}
-        --reports {set reports $value}
-        --timeout {set timeout $value}
-        default {
-            puts $usage
-            fail "unknown option $option"
-        }
-    }
+read_options $usage $argv {
+    --stage {set stage $value}
+    --only {set only [split $value ,]}
+    --flow {set flow $value}
+    --reports {set reports $value}
+    --timeout {set timeout $value}
 }
 set sources {synth 1_synth.v place 3_place.odb final 6_final.odb}
 if {![dict exists $sources $stage]} {
@@ -283,17 +240,13 @@ foreach target $only {
         fail "unknown target $target"
     }
 }
-if {![string is integer -strict $timeout] || $timeout < 1} {
-    fail "--timeout takes a positive number, not '$timeout'"
-}
+require_positive --timeout $timeout
 if {$stage eq "synth" && ("utilization" in $only || "channels" in $only)} {
     fail "utilization and channels need a placed database, not the netlist of stage synth"
 }
-if {[auto_execok timeout] eq ""} {
-    fail "timeout is not on PATH"
-}
-if {$stage ne "synth" && [auto_execok openroad] eq ""} {
-    fail "openroad is not on PATH"
+require_tools timeout
+if {$stage ne "synth"} {
+    require_tools openroad
 }
 if {$only eq "ir"} {
     puts "targets: ir from the sign-off reports in $reports"
