@@ -34,7 +34,7 @@ zgemm_engine,excepted_endpoints,6
 zgemm_engine,exceptions,3
 zgemm_engine,hold_slack_ns,0.003129
 zgemm_engine,period_ns,0.937
-zgemm_engine,power_mw,19.6372
+zgemm_engine,power_mw,19.6371
 zgemm_engine,setup_slack_ns,0.003697
 zgemm_engine,synth_cells,13455
 zgemm_engine,timed_endpoints,4472

@@ -16,3 +16,9 @@ export ECO_SIZE_REGISTERS = 1
 # in flat timing. With 20 ps more, repair placed 1,211 hold buffers and the
 # ECO's detailed route stayed above 100 violations.
 export ECO_PARTITION_HOLD_MARGIN = 5
+
+# The detailed router routes the whole tile again from its guides after
+# the buffering round. Routing the changed nets alone among fixed wires
+# ended at 39 to 56 M2 violations in three attempts, shorts between new
+# wires and untouched nets that the router could not move.
+export ECO_REROUTE_ALL = 1
