@@ -252,9 +252,9 @@ The first full pass was reviewed from its run records and sign-off reports.
        ahead of the mean arrival.
      - tile closure pass, placement and clock tree
        (runs/tile_closure_pass.rst), closure ECO (runs/tile_closure_eco.rst)
-     - open (setup passes; port skew 52.4 ps at FF and 231 slew misses on
-       first stages, which the ECO fixes before a route that has not
-       converged)
+     - open (setup, hold and port skew pass on the closure ECO's whole
+       sign-off run; 76 pins at SS still miss the slew limit on link
+       crossings and link scan connections)
    * - 2
      - Every link flop came with an inverter (2,176 cells), since the kit's
        flops have only QN, while the requirements allow two flop stages and
@@ -309,7 +309,8 @@ The first full pass was reviewed from its run records and sign-off reports.
        between partitions. Hold inside the blocks reads within 2.8 ps in both
        analyses, so the blocks keep their margin.
      - runs/tile_view_flat_timing.rst, flat timing of the closure pass
-     - passed (analysis), open (flat hold -0.2 ps from the combiner)
+     - passed (flat timing of the closure ECO: setup +6.2 ps, hold +0.5 ps
+       at SS and +3.1 ps at FF)
    * - 7
      - The IR check fed the grid along every M9 supply pin, not at the
        specified bump sites.
@@ -321,7 +322,7 @@ The first full pass was reviewed from its run records and sign-off reports.
        VSS in the flow's own analysis, where the old grid read 4.1% under
        the same feed.
      - runs/tile_ir_grid.rst, sign-off ir of the closure pass
-     - passed (sign-off ir of the closure pass, 0.85% VDD, 0.78% VSS)
+     - passed (sign-off ir of the closure pass and of the closure ECO)
    * - 8
      - The first passes stopped the top's detailed route after iteration 9,
        kept its violations and allowed 300 congested places.
@@ -338,8 +339,7 @@ The first full pass was reviewed from its run records and sign-off reports.
        keeps 15 ps.
      - tile closure pass, sign-off slack, closure ECO
        (runs/tile_closure_eco.rst)
-     - open (-5.1 ps at FF on 13 link inputs; the ECO's hold repair has not
-       reached a routed database)
+     - passed (hold +10.8 ps on the closure ECO's whole sign-off run)
    * - 10
      - Clock slew reached 107 ps at TT against 60 ps on 40 operand-register
        clock pins.
@@ -384,16 +384,15 @@ and the changed plan alone.
      - Leaves with port registers are aimed 10 ps ahead of the mean arrival.
      - clock tree of the closure pass, sign-off clocks, closure ECO
        (runs/tile_closure_eco.rst)
-     - open (passes at SS, 52.4 ps at FF against 46.9 ps; SLVT swaps on 26
-       clock cells give 36.0 ps in the ECO, not yet routed)
+     - passed (clocks pass on the closure ECO's whole sign-off run)
    * - 3
      - Link input hold at FF: the path from pin to first flop is about 10 ps,
        but the flop may be clocked up to 46.85 ps after the mean.
      - low
      - The 10 ps early aim covers it, and hold repair may add buffers between
        the input buffer and the first flop.
-     - sign-off slack of the closure pass
-     - open (-5.1 ps at FF on 13 link inputs)
+     - sign-off slack of the closure pass and of the closure ECO
+     - passed (closure ECO)
    * - 4
      - The specification gave two dies, two strip widths and stale track
        counts.

@@ -59,6 +59,8 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `tile_closure_eco`_ (margin 20)       zgemm_tile      eco        --        --         --         --        stop  --
 `tile_closure_eco`_ (margin 5)        zgemm_tile      eco        --        --         --         --        stop  --
 `tile_closure_eco`_ (rerouted)        zgemm_tile      eco        --        --         --         --        stop  --
+`tile_closure_eco`_ (whole tile)      zgemm_tile      eco        7.0       0.0        10.7       --        0     --
+`tile_closure_eco`_                   zgemm_tile      sign-off   7.0       0.0        10.8       --        0     --
 `revb_combiner_eco`_ (revision B)     zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 

@@ -40,16 +40,16 @@ zgemm_engine,synth_cells,13455
 zgemm_engine,timed_endpoints,4472
 zgemm_engine,wire_length_um,91608.4
 zgemm_tile,bench_cycles_per_element,56
-zgemm_tile,cell_area_um2,5564.37
-zgemm_tile,core_area_um2,62360.4
-zgemm_tile,die_area_um2,63510.5
+zgemm_tile,cell_area_um2,5870.53
+zgemm_tile,core_area_um2,63125.6
+zgemm_tile,die_area_um2,64282.6
 zgemm_tile,excepted_endpoints,144
 zgemm_tile,exceptions,8
-zgemm_tile,hold_slack_ns,-0.003949
+zgemm_tile,hold_slack_ns,0.01075
 zgemm_tile,max_delays_ns,0.937
 zgemm_tile,period_ns,0.937
-zgemm_tile,power_mw,133.425
-zgemm_tile,setup_slack_ns,-0.285901
-zgemm_tile,synth_cells,27582
-zgemm_tile,timed_endpoints,34250
-zgemm_tile,wire_length_um,898123
+zgemm_tile,power_mw,129.221
+zgemm_tile,setup_slack_ns,0.006982
+zgemm_tile,synth_cells,26502
+zgemm_tile,timed_endpoints,36434
+zgemm_tile,wire_length_um,793919
