@@ -84,19 +84,28 @@ final-revb: final revb-rtl
 	$(FLOW) eco_revb-zgemm_combiner
 
 # Every level of both revisions signed off, then the project's own checks
-# on revision A's final layouts
-LEVELS = zgemm_engine zgemm_combiner zgemm_tile zgemm_combiner_revb
-signoff: final final-revb handoff views
+# on revision A's final layouts, then the hand-off views. Under make -j3 the
+# partitions build side by side and their sign-off runs go beside the top's
+# flow. Each level's tools run at the thread count its signed-off layout was
+# routed with, since a detailed route repeats exactly only at a fixed count.
+SIGNOFF_CONFIGS = zgemm_engine zgemm_combiner zgemm_tile zgemm_combiner_revb
+PINNED = THREADS_zgemm_engine=7 THREADS_zgemm_combiner=7 THREADS_zgemm_tile=12 \
+	THREADS_revb_zgemm_combiner=4 SIGNOFF_JOBS_zgemm_engine=3 SIGNOFF_JOBS_zgemm_combiner=3 \
+	SIGNOFF_JOBS_zgemm_tile=12 SIGNOFF_JOBS_zgemm_combiner_revb=3
+signoff: views revb-rtl
+	mkdir -p build/logs
+	$(FLOW) $(PINNED) signoff-levels
 	@failed=0; \
-	for level in $(LEVELS); do \
-	    mkdir -p build/logs; \
-	    signoff run signoff/$$level.toml -j $(NUM_CORES) 2>&1 | tee build/logs/signoff_$$level.log || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    rc=$$(cat build/logs/signoff_$$config.rc 2>/dev/null || echo missing); \
+	    echo "signoff $$config: exit $$rc: $$(tail -1 build/logs/signoff_$$config.log 2>/dev/null)"; \
+	    test "$$rc" = 0 || failed=1; \
 	done; \
-	tclsh scripts/check_scan.tcl || failed=1; \
-	tclsh scripts/check_flat_timing.tcl || failed=1; \
-	tclsh scripts/check_targets.tcl --stage final || failed=1; \
-	tclsh scripts/check_latency.tcl || failed=1; \
-	tclsh scripts/check_four_state.tcl || failed=1; \
+	for check in check_scan.tcl check_flat_timing.tcl "check_targets.tcl --stage final" check_latency.tcl check_four_state.tcl; do \
+	    echo "own check: $$check"; \
+	    tclsh scripts/$$check || { echo "own check failed: $$check"; failed=1; }; \
+	done; \
+	$(FLOW) $(PINNED) handoff || { echo "hand-off views failed"; failed=1; }; \
 	test $$failed -eq 0
 
 clean:

@@ -9,14 +9,19 @@ LEVELS = $(PARTITIONS) zgemm_tile
 STAGES = synth floorplan tapcell pdn place cts global_route route eco final gds abstract
 
 NUM_CORES ?= 8
-LEVEL_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/level.mk NUM_CORES=$(NUM_CORES)
+# Threads of each level's tools. A detailed route repeats exactly only at
+# a fixed count, so make signoff pins each level to the count that its
+# signed-off layout was routed with; other targets use NUM_CORES.
+$(foreach level,$(LEVELS),$(eval THREADS_$(level) ?= $(NUM_CORES)))
+THREADS_revb_zgemm_combiner ?= $(NUM_CORES)
+LEVEL_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/level.mk
 
 .PHONY: all place synth final early ci ci-place check
 all: place
 
 # Stage targets such as place-zgemm_engine
 $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval .PHONY: $(stage)-$(level))))
-$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; +$$(LEVEL_MAKE) LEVEL=$(level) $(stage))))
+$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; +$$(LEVEL_MAKE) NUM_CORES=$$(THREADS_$(level)) LEVEL=$(level) $(stage))))
 
 # The top is built against the views of the routed partitions, and its
 # layout holds their GDS
@@ -40,13 +45,13 @@ final: $(addprefix gds-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
 $(foreach level,$(LEVELS),$(eval handoff-$(level): gds-$(level)))
 $(foreach level,$(PARTITIONS),$(eval handoff-$(level): abstract-$(level)))
 $(addprefix handoff-,$(LEVELS)): handoff-%:
-	+$(LEVEL_MAKE) LEVEL=$* handoff
+	+$(LEVEL_MAKE) NUM_CORES=$(THREADS_$*) LEVEL=$* handoff
 handoff: $(addprefix handoff-,$(LEVELS))
 
 # Floorplan and settings check of each placed level
 .PHONY: $(addprefix check-,$(LEVELS))
 $(addprefix check-,$(LEVELS)): check-%: place-%
-	+$(LEVEL_MAKE) LEVEL=$* check
+	+$(LEVEL_MAKE) NUM_CORES=$(THREADS_$*) LEVEL=$* check
 check: $(addprefix check-,$(LEVELS))
 
 # Early sign-off of each level, on its placed database or on its netlist
@@ -75,4 +80,22 @@ ci: ci-place
 .PHONY: eco_revb-zgemm_combiner
 eco_revb-zgemm_combiner: gds-zgemm_combiner
 	$(MAKE) --no-print-directory -C $(ROOT) revb-rtl
-	+$(MAKE) --no-print-directory -f $(ROOT)/flow/revb.mk LEVEL=zgemm_combiner NUM_CORES=$(NUM_CORES) eco_revb
+	+$(MAKE) --no-print-directory -f $(ROOT)/flow/revb.mk LEVEL=zgemm_combiner NUM_CORES=$(THREADS_revb_zgemm_combiner) eco_revb
+
+# Sign-off of each configuration as soon as its layout is built, so that
+# the partitions' runs go side by side with the top's flow under make -j.
+# A run's exit status is kept in build/logs/signoff_NAME.rc and never stops
+# the make, so that every configuration is judged; make signoff reads them.
+SIGNOFF_CONFIGS = $(LEVELS) zgemm_combiner_revb
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval SIGNOFF_JOBS_$(config) ?= $(NUM_CORES)))
+.PHONY: signoff-levels $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+signoff-zgemm_engine: gds-zgemm_engine abstract-zgemm_engine
+signoff-zgemm_combiner: gds-zgemm_combiner abstract-zgemm_combiner
+signoff-zgemm_tile: gds-zgemm_tile
+signoff-zgemm_combiner_revb: eco_revb-zgemm_combiner
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	mkdir -p $(ROOT)/build/logs
+	cd $(ROOT) && rm -f build/logs/signoff_$*.rc && \
+	{ signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) > build/logs/signoff_$*.log 2>&1; echo $$? > build/logs/signoff_$*.rc; }
+	@echo "$*: $$(tail -1 $(ROOT)/build/logs/signoff_$*.log)"
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
