@@ -62,9 +62,10 @@ place:
 final:
 	$(FLOW) final
 
-# Hand-off views of every level in build/handoff, after the layouts
-handoff: final
-	$(FLOW) handoff
+# Hand-off views of every level of both revisions in build/handoff, after
+# the layouts
+handoff: final final-revb
+	$(FLOW) handoff handoff-revb
 
 # Revision B RTL: the frozen RTL with the overflow guard patch from eco/
 REVB = build/revb
@@ -78,23 +79,31 @@ $(REVB)/rtl/patched.stamp: eco/revb.patch $(wildcard rtl/*.v)
 	touch $@
 
 # Revision B layouts: the overflow guard as an ECO on revision A's routed
-# combiner. The tile's ECO is not written yet.
+# combiner, with its views, and the overflow synchronizer as an ECO on
+# revision A's routed tile
 .PHONY: final-revb
 final-revb: final revb-rtl
-	$(FLOW) eco_revb-zgemm_combiner
+	$(FLOW) final-revb
 
 # Every level of both revisions signed off, then the project's own checks
 # on revision A's final layouts, then the hand-off views. Under make -j3 the
 # partitions build side by side and their sign-off runs go beside the top's
 # flow. Each level's tools run at the thread count its signed-off layout was
 # routed with, since a detailed route repeats exactly only at a fixed count.
-SIGNOFF_CONFIGS = zgemm_engine zgemm_combiner zgemm_tile zgemm_combiner_revb
+SIGNOFF_CONFIGS = zgemm_engine zgemm_combiner zgemm_tile zgemm_combiner_revb zgemm_tile_revb
 PINNED = THREADS_zgemm_engine=7 THREADS_zgemm_combiner=7 THREADS_zgemm_tile=12 \
-	THREADS_revb_zgemm_combiner=4 SIGNOFF_JOBS_zgemm_engine=3 SIGNOFF_JOBS_zgemm_combiner=3 \
-	SIGNOFF_JOBS_zgemm_tile=12 SIGNOFF_JOBS_zgemm_combiner_revb=3
+	THREADS_revb_zgemm_combiner=4 THREADS_revb_zgemm_tile=12 \
+	SIGNOFF_JOBS_zgemm_engine=3 SIGNOFF_JOBS_zgemm_combiner=3 SIGNOFF_JOBS_zgemm_tile=12 \
+	SIGNOFF_JOBS_zgemm_combiner_revb=3 SIGNOFF_JOBS_zgemm_tile_revb=12
+
+# The tile's revision B waits for revision A's sign-off, since the two do
+# not fit in memory side by side. A level that fails to build leaves its
+# configuration without a verdict, and the others go on.
 signoff: views revb-rtl
 	mkdir -p build/logs
-	$(FLOW) $(PINNED) signoff-levels
+	rm -f build/logs/signoff_*.rc
+	$(FLOW) -k $(PINNED) $(addprefix signoff-,$(filter-out zgemm_tile_revb,$(SIGNOFF_CONFIGS))) || true
+	$(FLOW) -k $(PINNED) signoff-zgemm_tile_revb || true
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    rc=$$(cat build/logs/signoff_$$config.rc 2>/dev/null || echo missing); \
@@ -105,7 +114,7 @@ signoff: views revb-rtl
 	    echo "own check: $$check"; \
 	    tclsh scripts/$$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
-	$(FLOW) $(PINNED) handoff || { echo "hand-off views failed"; failed=1; }; \
+	$(FLOW) $(PINNED) handoff handoff-revb || { echo "hand-off views failed"; failed=1; }; \
 	test $$failed -eq 0
 
 clean:

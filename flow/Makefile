@@ -6,7 +6,7 @@ SHELL = /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PARTITIONS = zgemm_engine zgemm_combiner
 LEVELS = $(PARTITIONS) zgemm_tile
-STAGES = synth floorplan tapcell pdn place cts global_route route eco final gds abstract
+STAGES = synth floorplan tapcell pdn place cts global_route route eco slew final gds abstract
 
 NUM_CORES ?= 8
 # Threads of each level's tools. A detailed route repeats exactly only at
@@ -14,6 +14,7 @@ NUM_CORES ?= 8
 # signed-off layout was routed with; other targets use NUM_CORES.
 $(foreach level,$(LEVELS),$(eval THREADS_$(level) ?= $(NUM_CORES)))
 THREADS_revb_zgemm_combiner ?= $(NUM_CORES)
+THREADS_revb_zgemm_tile ?= $(NUM_CORES)
 LEVEL_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/level.mk
 
 .PHONY: all place synth final early ci ci-place check
@@ -25,7 +26,7 @@ $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; 
 
 # The top is built against the views of the routed partitions, and its
 # layout holds their GDS
-$(addsuffix -zgemm_tile,floorplan tapcell pdn place cts global_route route eco final gds): abstract-zgemm_engine abstract-zgemm_combiner
+$(addsuffix -zgemm_tile,floorplan tapcell pdn place cts global_route route eco slew final gds): abstract-zgemm_engine abstract-zgemm_combiner
 gds-zgemm_tile: gds-zgemm_engine gds-zgemm_combiner
 
 # Each stage target runs the level's make of its own, so two targets of
@@ -76,23 +77,40 @@ ci: ci-place
 	+$(MAKE) --no-print-directory -f $(ROOT)/flow/Makefile early NUM_CORES=$(NUM_CORES)
 
 # Revision B of the combiner: the overflow guard as an ECO on revision A's
-# routed database (flow/revb.mk)
-.PHONY: eco_revb-zgemm_combiner
+# routed database (flow/revb.mk), and its views for the tile
+REVB_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/flow/revb.mk
+.PHONY: eco_revb-zgemm_combiner eco_revb-zgemm_tile final-revb
 eco_revb-zgemm_combiner: gds-zgemm_combiner
 	$(MAKE) --no-print-directory -C $(ROOT) revb-rtl
-	+$(MAKE) --no-print-directory -f $(ROOT)/flow/revb.mk LEVEL=zgemm_combiner NUM_CORES=$(THREADS_revb_zgemm_combiner) eco_revb
+	+$(REVB_MAKE) LEVEL=zgemm_combiner NUM_CORES=$(THREADS_revb_zgemm_combiner) eco_revb
+
+# Revision B of the tile: the overflow synchronizer and STATUS read as an
+# ECO on revision A's routed tile, with the combiner's revision B views
+eco_revb-zgemm_tile: eco_revb-zgemm_combiner gds-zgemm_tile abstract-zgemm_engine
+	$(MAKE) --no-print-directory -C $(ROOT) revb-rtl
+	+$(REVB_MAKE) LEVEL=zgemm_tile NUM_CORES=$(THREADS_revb_zgemm_tile) eco_revb
+
+final-revb: eco_revb-zgemm_combiner eco_revb-zgemm_tile
+
+# Hand-off views of each revision B level in build/handoff/LEVEL_revb
+REVB_LEVELS = zgemm_combiner zgemm_tile
+.PHONY: handoff-revb $(addprefix handoff_revb-,$(REVB_LEVELS))
+$(addprefix handoff_revb-,$(REVB_LEVELS)): handoff_revb-%: eco_revb-%
+	+$(REVB_MAKE) LEVEL=$* NUM_CORES=$(THREADS_revb_$*) handoff_revb
+handoff-revb: $(addprefix handoff_revb-,$(REVB_LEVELS))
 
 # Sign-off of each configuration as soon as its layout is built, so that
 # the partitions' runs go side by side with the top's flow under make -j.
 # A run's exit status is kept in build/logs/signoff_NAME.rc and never stops
 # the make, so that every configuration is judged; make signoff reads them.
-SIGNOFF_CONFIGS = $(LEVELS) zgemm_combiner_revb
+SIGNOFF_CONFIGS = $(LEVELS) zgemm_combiner_revb zgemm_tile_revb
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval SIGNOFF_JOBS_$(config) ?= $(NUM_CORES)))
 .PHONY: signoff-levels $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff-zgemm_engine: gds-zgemm_engine abstract-zgemm_engine
 signoff-zgemm_combiner: gds-zgemm_combiner abstract-zgemm_combiner
 signoff-zgemm_tile: gds-zgemm_tile
 signoff-zgemm_combiner_revb: eco_revb-zgemm_combiner
+signoff-zgemm_tile_revb: eco_revb-zgemm_tile
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	mkdir -p $(ROOT)/build/logs
 	cd $(ROOT) && rm -f build/logs/signoff_$*.rc && \

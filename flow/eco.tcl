@@ -1,44 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/load.tcl
-
-# Return the pins whose slew or capacitance (check max_slew or
-# max_capacitance) exceeds a fraction of its limit, as a dict of pin name to
-# limit and value. The report lists every pin, so that none is missed.
-proc pins_near_limit {check fraction} {
-    set count 1000000
-    utl::redirectStringBegin
-    report_check_types -$check -max_count $count -digits 3
-    set text [utl::redirectStringEnd]
-    set pins [dict create]
-    set rows 0
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit value]} {
-            incr rows
-            if {$value > $fraction * $limit} {
-                dict set pins $pin [list $limit $value]
-            }
-        } elseif {![regexp {^(|max slew|max capacitance|Pin\s+Limit\s+(Slew|Cap)\s+Slack|-+)$} $line]} {
-            utl::error FLW 121 "unexpected line in the $check report: $line"
-        }
-    }
-    if {$rows == 0 || $rows >= $count} {
-        utl::error FLW 122 "the $check report lists $rows pins"
-    }
-    return $pins
-}
-
-# Return the worst slack over the corners, in ps (side max or min)
-proc worst_slack {side} {
-    set worst ""
-    foreach corner $::env(CORNERS) {
-        set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
+source flow/eco_common.tcl
 
 # Return the centre of a pin or port in um
 proc terminal_location {terminal} {
@@ -249,16 +212,6 @@ proc miss_nets {misses} {
     return $nets
 }
 
-# Tell whether the flow keeps a cell out of use
-proc dont_use {name} {
-    foreach pattern $::env(FLOW_DONT_USE) {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # Size up each register that drives a slew miss, through the drive
 # strengths of its own function and threshold, until the miss is gone or
 # none is left. A register's output stage is weak, and a stronger one
@@ -445,14 +398,7 @@ if {[info exists ::env(ECO_ROUND)]} {
         }]]
     }
 
-    remove_fillers
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-    if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
-        foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-    }
-    global_route -start_incremental
+    start_incremental_route
 
     # Size up registers that drive misses, then collect what is left
     if {[info exists ::env(ECO_SIZE_REGISTERS)] && $::env(ECO_SIZE_REGISTERS)} {
@@ -644,31 +590,7 @@ if {[info exists ::env(ECO_ROUND)]} {
     report_figures "buffered"
     report_level_figures
 
-    # Count open nets. A net that the extraction could not follow from its
-    # driver to every load is unannotated or partly so. Drivers without
-    # loads, such as the clock tree's dummy loads, are not counted.
-    utl::redirectStringBegin
-    report_parasitic_annotation -report_unannotated
-    set text [utl::redirectStringEnd]
-    set opens {}
-    set section ""
-    foreach line [split $text "\n"] {
-        if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers\.$} $line -> section]} {
-            continue
-        }
-        if {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
-            set net [get_nets -quiet -of_objects [sta::find_pin $name]]
-            set terminals 0
-            if {[llength $net]} {
-                set terminals [expr {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
-            }
-            if {$section eq "partially unannotated" || $terminals > 1} {
-                lappend opens $name
-            }
-        } elseif {$line ne ""} {
-            utl::error FLW 123 "unexpected line in the annotation report: $line"
-        }
-    }
+    set opens [open_drivers]
     puts "eco: [llength $opens] open nets"
     foreach name [lrange $opens 0 9] {
         puts "eco: open at driver $name"

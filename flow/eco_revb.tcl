@@ -1,6 +1,7 @@
 # Revision B overflow guard ECO
 
 source flow/load.tcl
+source flow/eco_common.tcl
 set start $::env(REVISION_A_DIR)/6_final.odb
 read_db $start
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -11,59 +12,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 puts "eco: revision B on $start"
 
-# Find a cell of revision A by its netlist name
-proc cell {name} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 130 "revision A has no cell $name"
-    }
-    return $inst
-}
-
-proc pin_net {name pin} {
-    set net [[[cell $name] findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        utl::error FLW 131 "$name/$pin is not connected"
-    }
-    return $net
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    utl::error FLW 132 "net [$net getName] has no driving cell"
-}
-
-proc require {condition message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        utl::error FLW 133 "unexpected netlist of revision A: $message"
-    }
-}
-
 # Note every cell's master and place, and the pins of every net
-set cells [dict create]
-foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set net_pins [dict create]
-foreach net [$block getNets] {
-    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]]
-}
+set cells [cell_places]
+set net_pins [net_pin_lists]
 
-# Start the incremental route without the fill
-remove_fillers
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
-    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-}
-global_route -start_incremental
+start_incremental_route
 
 # Find the nets that the guard reads. Every flop of revision A holds its
 # register's value and drives only QN, so a QN net carries the complement.
@@ -110,28 +63,6 @@ set bank0_read [driver_of [[$read_special findITerm B] getNet]]
 require {[string match AND2x* [[$bank0_read getMaster] getName]]} "bank 0 of bit 255 comes from [[$bank0_read getMaster] getName]"
 set bank0_select [[$bank0_read findITerm A] getNet]
 require {[[$bank0_read findITerm B] getNet] eq [pin_net u_merge/u_bank0/u_macro rd_out\[255\]]} "bank 0 is not on B of the bit 255 select"
-
-# Add a cell with its pins connected, pin name and net in turn
-set added {}
-proc add_cell {name master pins} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    if {$inst eq "NULL"} {
-        utl::error FLW 134 "cannot add $name ($master)"
-    }
-    foreach {pin net} $pins {
-        [$inst findITerm $pin] connect $net
-    }
-    lappend ::added $inst
-    return $inst
-}
-
-proc add_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 135 "cannot add net $name"
-    }
-    return $net
-}
 
 # Read the guards from the partial-sum store
 foreach {part bit} {real 253 imag 254} {
@@ -409,117 +340,12 @@ foreach part {real imag merge hold status} {
         [expr {(abs($x - $nearest_x) + abs($y - $nearest_y)) / $dbu}]]
 }
 
-# Follow every chain from scan_in to scan_out, through buffers, and
-# write the chain table
-proc follow_chain {bit} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-    set flops {}
-    while {[llength $flops] <= 1000} {
-        set queue [list $net]
-        set next ""
-        while {[llength $queue] && $next eq ""} {
-            set net [lindex $queue 0]
-            set queue [lrange $queue 1 end]
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$bit\]"} {
-                    return $flops
-                }
-            }
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                if {$pin eq "SI"} {
-                    set next $inst
-                    break
-                }
-                if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
-                    lappend queue [[$inst findITerm Y] getNet]
-                }
-            }
-        }
-        if {$next eq ""} {
-            utl::error FLW 136 "chain $bit ends after [llength $flops] flops without reaching scan_out\[$bit\]"
-        }
-        lappend flops $next
-        set net [[$next findITerm QN] getNet]
-    }
-    utl::error FLW 137 "chain $bit holds more than 1000 flops"
-}
-set file [open $::env(REVISION_A_DIR)/scan_chains.tsv]
-set rows [lrange [split [string trim [read $file]] "\n"] 1 end]
-close $file
-set report [open $build/scan_chains.tsv.tmp w]
-puts $report "chain\tdomain\tlength\tinversion\tfirst\tlast"
-set chained 0
-set grown 0
-foreach row $rows {
-    lassign [split $row "\t"] bit domain length
-    set flops [follow_chain $bit]
-    set count [llength $flops]
-    incr chained $count
-    incr grown [expr {$count - $length}]
-    set first [string map {\\ {}} [[lindex $flops 0] getName]]
-    set last [string map {\\ {}} [[lindex $flops end] getName]]
-    puts $report [join [list $bit $domain $count [expr {$count % 2}] $first $last] "\t"]
-    puts [format "scan: chain %d on %s, %d flops (revision A %d) from %s to %s" $bit $domain $count $length $first $last]
-}
-close $report
-set scan_flops 0
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr scan_flops
-    }
-}
-if {$chained != $scan_flops || $grown != [array size flop]} {
-    utl::error FLW 138 "the chains hold $chained of $scan_flops scan flops and grew by $grown for [array size flop] new flops"
-}
-file rename -force $build/scan_chains.tsv.tmp $build/scan_chains.tsv
+write_chain_table [array size flop]
 
-# Count the cells added, moved and removed, fill aside
-set fill_masters [lmap pattern $::env(FILL_CELLS) {string map {* {}} $pattern}]
-set counts [dict create added 0 moved 0 removed 0]
-set seen [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set seen $name 1
-    if {![dict exists $cells $name]} {
-        dict incr counts added
-    } elseif {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
-        dict incr counts moved
-        puts "eco: [$inst getName] moved"
-    }
-}
-dict for {name entry} $cells {
-    if {![dict exists $seen $name] && [lindex $entry 0] ni $fill_masters} {
-        dict incr counts removed
-    }
-}
-puts [format "eco: %d cells added, %d moved, %d removed" {*}[dict values $counts]]
+count_changes $cells
 
 # Take the wires off every net whose pins changed or moved
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 1] eq [$inst getLocation]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    set pins [lsort [lmap iterm [$net getITerms] {
-        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]]
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins)} {
-        dict set changed $name $net
-    }
-}
+set changed [changed_nets $cells $net_pins]
 set connected [dict size $changed]
 
 # Reroute also the nets whose guides cross a new cell on M1 or M2. Their

@@ -1,7 +1,7 @@
 # Final stage
 
 source flow/load.tcl
-read_db $build/5_eco.odb
+read_db $build/$::env(FINAL_INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 

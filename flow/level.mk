@@ -21,6 +21,13 @@ ECO_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/eco.mk)
 ifneq ($(ECO_SETTINGS),)
 include $(ECO_SETTINGS)
 endif
+# A level with slew settings sizes the drivers of its routed slew misses
+# in a stage of its own, which the final stage then reads
+SLEW_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/slew.mk)
+ifneq ($(SLEW_SETTINGS),)
+include $(SLEW_SETTINGS)
+endif
+export FINAL_INPUT = $(if $(SLEW_SETTINGS),5_slew,5_eco)
 
 NUM_CORES ?= 8
 export NUM_CORES
@@ -71,7 +78,7 @@ define openroad_stage
 	cd $(ROOT) && $(TIME) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(B)/logs/$(2).log
 endef
 
-.PHONY: synth floorplan tapcell pdn place cts global_route route eco final gds abstract check FORCE
+.PHONY: synth floorplan tapcell pdn place cts global_route route eco slew final gds abstract check FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 tapcell: $(B)/2_tapcell.odb
@@ -81,6 +88,7 @@ cts: $(B)/4_cts.odb
 global_route: $(B)/5_global_route.odb
 route: $(B)/5_route.odb
 eco: $(B)/5_eco.odb
+slew: $(B)/5_slew.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 abstract: $(B)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(LEVEL)_$(corner).lib)
@@ -149,16 +157,22 @@ $(B)/5_route.stamp: $(B)/5_global_route.stamp $(FLOW_DIR)/route.tcl $(ROUTE_SETT
 $(B)/5_route.odb: $(B)/5_route.stamp | $(B)/5_global_route.odb
 	$(call openroad_stage,route,5_route)
 
-$(B)/5_eco.stamp: $(B)/5_route.stamp $(FLOW_DIR)/eco.tcl $(ECO_SETTINGS) FORCE
+$(B)/5_eco.stamp: $(B)/5_route.stamp $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(ECO_SETTINGS) FORCE
 	$(stamp)
 
 $(B)/5_eco.odb: $(B)/5_eco.stamp | $(B)/5_route.odb
 	$(call openroad_stage,eco,5_eco)
 
-$(B)/6_final.stamp: $(B)/5_eco.stamp $(FLOW_DIR)/final.tcl FORCE
+$(B)/5_slew.stamp: $(B)/5_eco.stamp $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_common.tcl $(SLEW_SETTINGS) FORCE
 	$(stamp)
 
-$(B)/6_final.odb: $(B)/6_final.stamp | $(B)/5_eco.odb
+$(B)/5_slew.odb: $(B)/5_slew.stamp | $(B)/5_eco.odb
+	$(call openroad_stage,eco_slew,5_slew)
+
+$(B)/6_final.stamp: $(B)/$(FINAL_INPUT).stamp $(FLOW_DIR)/final.tcl FORCE
+	$(stamp)
+
+$(B)/6_final.odb: $(B)/6_final.stamp | $(B)/$(FINAL_INPUT).odb
 	$(call openroad_stage,final,6_final)
 
 # Timing of the routed level in scan shift

@@ -1,0 +1,285 @@
+# Revision B status ECO of the tile
+
+source flow/load.tcl
+source flow/eco_common.tcl
+set start $::env(REVISION_A_DIR)/6_final.odb
+read_db $start
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+puts "eco: revision B on $start"
+
+proc master_of {inst} {
+    return [[$inst getMaster] getName]
+}
+
+# Return the nets on the input pins of a cell, by pin name
+proc inputs_of {inst} {
+    set inputs [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    return $inputs
+}
+
+# Note every cell's master and place, and the pins of every net
+set cells [cell_places]
+set net_pins [net_pin_lists]
+
+# Note the combiner's place and connections, and the pin shapes of its
+# revision A abstract
+set combiner [cell u_combiner]
+set old_master [$combiner getMaster]
+require {[$combiner getHalo] eq "NULL"} "u_combiner has a halo"
+set placement [list [$combiner getOrient] [$combiner getLocation] [$combiner getPlacementStatus]]
+set connections [dict create]
+foreach iterm [$combiner getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+        dict set connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+}
+proc pin_shapes {master} {
+    set shapes [dict create]
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes [$mterm getName] [lsort $boxes]
+    }
+    return $shapes
+}
+set old_pins [pin_shapes $old_master]
+set old_size [list [$old_master getWidth] [$old_master getHeight]]
+
+# Put the combiner's revision B abstract in place of revision A's. The new
+# master has one pin more, which swapMaster refuses, so the instance is
+# made again in the same place. Both abstracts name their cell
+# zgemm_combiner, so revision A's library goes first.
+set combiner_lef [lsearch -inline -glob $::env(BLOCK_LEFS) */zgemm_combiner.lef]
+require {$combiner_lef ne "" && [string match */revb/* $combiner_lef]} "no revision B abstract of the combiner among $::env(BLOCK_LEFS)"
+set old_library [$old_master getLib]
+require {[llength [$old_library getMasters]] == 1} "library [$old_library getName] holds more than the combiner"
+odb::dbInst_destroy $combiner
+odb::dbLib_destroy $old_library
+read_lef $combiner_lef
+set library [$db findLib zgemm_combiner]
+require {$library ne "NULL"} "$combiner_lef gave no library zgemm_combiner"
+set master [$library findMaster zgemm_combiner]
+require {$master ne "NULL"} "$combiner_lef has no cell zgemm_combiner"
+require {[list [$master getWidth] [$master getHeight]] eq $old_size} "the revision B combiner has another outline"
+set new_pins [pin_shapes $master]
+dict for {name shapes} $old_pins {
+    require {[dict exists $new_pins $name] && [dict get $new_pins $name] eq $shapes} "pin $name of the combiner differs in revision B"
+}
+set added_pins {}
+foreach name [dict keys $new_pins] {
+    if {![dict exists $old_pins $name]} {
+        lappend added_pins $name
+    }
+}
+require {$added_pins eq "status_overflow"} "the revision B combiner adds the pins $added_pins"
+set combiner [odb::dbInst_create $block $master u_combiner]
+lassign $placement orient location status
+$combiner setOrient $orient
+$combiner setLocation {*}$location
+$combiner setPlacementStatus $status
+dict for {name net} $connections {
+    [$combiner findITerm $name] connect $net
+}
+puts "eco: u_combiner takes the revision B abstract $combiner_lef"
+
+start_incremental_route
+
+# Find the read of STATUS bit 2, whose structure bit 3 takes over. Every
+# flop of revision A holds its register's value and drives only QN, so a
+# QN net carries the complement. Bit 2 reads
+#   NOR2(not_read, OA21(job_n[2], job_off, NAND2(refused_seen, cfg_addr[1])))
+# where not_read is low for a read of 0x00 or 0x02 and job_off is high
+# unless JOB is addressed outside a core reset.
+set read_bit2 [driver_of [pin_net {u_cfg_regs/cfg_rdata[2]$_SDFF_PN0_} D]]
+require {[string match NOR2x* [master_of $read_bit2]]} "STATUS bit 2 is read by [master_of $read_bit2]"
+set job2_n [pin_net {u_cfg_regs/job[2]$_SDFFE_PN0P_} QN]
+set not_read ""
+set read_terms ""
+dict for {pin net} [inputs_of $read_bit2] {
+    set source [driver_of $net]
+    if {[string match OA21x* [master_of $source]] && [[$source findITerm A1] getNet] eq $job2_n} {
+        set read_terms $source
+    } else {
+        set not_read $net
+    }
+}
+require {$read_terms ne "" && $not_read ne ""} "no OA21 with job\[2\] in the read of STATUS bit 2"
+set job_off [[$read_terms findITerm A2] getNet]
+set refused_read [driver_of [[$read_terms findITerm B] getNet]]
+require {[string match NAND2x* [master_of $refused_read]]} "refused is read by [master_of $refused_read]"
+set refused_seen_n [pin_net {u_cfg_regs/u_refused_sync/stage2$_DFF_P_} QN]
+set address1 ""
+dict for {pin net} [inputs_of $refused_read] {
+    set source [driver_of $net]
+    if {!([string match INV* [master_of $source]] && [[$source findITerm A] getNet] eq $refused_seen_n)} {
+        set address1 $net
+    }
+}
+require {$address1 ne ""} "no cfg_addr\[1\] at the read of refused"
+
+# Take cfg_addr[1] inverted from the gate that forms job_off
+set job_select [driver_of $job_off]
+require {[string match NAND2x* [master_of $job_select]]} "job_off comes from [master_of $job_select]"
+set address1_n ""
+dict for {pin net} [inputs_of $job_select] {
+    set source [driver_of $net]
+    if {[string match INV* [master_of $source]] && [[$source findITerm A] getNet] eq $address1} {
+        set address1_n $net
+    }
+}
+require {$address1_n ne ""} "job_off does not take cfg_addr\[1\] through an inverter"
+
+# Find the read of bit 3, which revision A gives JOB bit 3 alone:
+# NOR2(job_n[3], OR2(job_off, not_read))
+set read_bit3 [driver_of [pin_net {u_cfg_regs/cfg_rdata[3]$_SDFF_PN0_} D]]
+require {[string match NOR2x* [master_of $read_bit3]]} "STATUS bit 3 is read by [master_of $read_bit3]"
+set job3_n [pin_net {u_cfg_regs/job[3]$_SDFFE_PN0P_} QN]
+set job3_pin ""
+set off_pin ""
+dict for {pin net} [inputs_of $read_bit3] {
+    if {$net eq $job3_n} {
+        set job3_pin $pin
+    } else {
+        set off_pin $pin
+        set job_or_idle [driver_of $net]
+    }
+}
+require {$job3_pin ne "" && $off_pin ne ""} "the read of bit 3 does not take job\[3\]"
+require {[string match OR2x* [master_of $job_or_idle]] &&
+    [lsort [dict values [inputs_of $job_or_idle]]] eq [lsort [list $job_off $not_read]]} "bit 3 is not gated by job_off and not_read"
+
+# Synchronize the combiner's flag into clk_cfg, as busy and refused are
+set status_overflow [add_net status_overflow]
+[$combiner findITerm status_overflow] connect $status_overflow
+set stage1_n [add_net u_cfg_regs/u_overflow_sync/stage1_n]
+set stage1 [add_net u_cfg_regs/u_overflow_sync/stage1]
+set overflow_seen_n [add_net u_cfg_regs/overflow_seen_n]
+set flops [list \
+    [add_cell u_cfg_regs/u_overflow_sync/stage1\$_DFF_P_ SDFHx1_ASAP7_75t_R [list D $status_overflow QN $stage1_n]] \
+    [add_cell u_cfg_regs/u_overflow_sync/stage2\$_DFF_P_ SDFHx1_ASAP7_75t_R [list D $stage1 QN $overflow_seen_n]]]
+add_cell u_cfg_regs/u_overflow_sync/eco_stage1 INVx1_ASAP7_75t_R [list A $stage1_n Y $stage1]
+
+# Read overflow_seen at 0x02 in bit 3:
+#   NOR2(not_read, OA22(job_n[3], job_off, overflow_seen_n, cfg_addr_n[1]))
+set read_terms3 [add_net u_cfg_regs/read_terms_3]
+add_cell u_cfg_regs/eco_read_terms_3 OA22x2_ASAP7_75t_R [list A1 $job3_n A2 $job_off \
+    B1 $overflow_seen_n B2 $address1_n Y $read_terms3]
+foreach pin [list $job3_pin $off_pin] {
+    [$read_bit3 findITerm $pin] disconnect
+}
+[$read_bit3 findITerm $job3_pin] connect $not_read
+[$read_bit3 findITerm $off_pin] connect $read_terms3
+puts "eco: [$read_bit3 getName] reads [$not_read getName] and [$read_terms3 getName]"
+
+# Put the new cells beside the flop of STATUS bit 3, which gives the
+# synchronizer its clock leaf and its place in the clk_cfg chain. Every
+# other cell stays where it is.
+set reference [cell {u_cfg_regs/cfg_rdata[3]$_SDFF_PN0_}]
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set input [[driver_of $net] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set leaf [[$reference findITerm CLK] getNet]
+require {[clock_source $leaf] eq "clk_cfg"} "[$reference getName] is not clocked from clk_cfg through buffers"
+set reference_box [$reference getBBox]
+foreach inst $added {
+    $inst setLocation [$reference_box xMin] [$reference_box yMin]
+    $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+check_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+    set box [$inst getBBox]
+    puts [format "eco: %s (%s) at %.2f %.2f um, %.2f um from [$reference getName]" [$inst getName] \
+        [master_of $inst] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {(abs([$box xMin] - [$reference_box xMin]) + abs([$box yMin] - [$reference_box yMin])) / double($dbu)}]]
+}
+
+# Join the flops to the leaf and scan enable of the reference, and shift
+# them in just ahead of it
+foreach inst $flops {
+    foreach pin {CLK SE} {
+        [$inst findITerm $pin] connect [[$reference findITerm $pin] getNet]
+    }
+}
+set shift [$reference findITerm SI]
+[[lindex $flops 0] findITerm SI] connect [$shift getNet]
+[[lindex $flops 1] findITerm SI] connect $stage1_n
+$shift disconnect
+$shift connect $overflow_seen_n
+puts "eco: the synchronizer is on [$leaf getName] and shifts into [$reference getName]"
+
+write_chain_table [llength $flops]
+
+count_changes $cells
+
+# Take the wires off every net whose pins changed or moved
+set changed [changed_nets $cells $net_pins]
+set connected [dict size $changed]
+
+# Reroute also the nets whose M1 or M2 wires cross a new cell, since they
+# may run over the new pins. Revision A's guides are too coarse for this.
+# A long net's M2 guide can span the south strip, and with 19 such nets
+# rerouted the router stopped on a pin of an untouched net far away that
+# had no access point (DRT-1231).
+set outlines [lmap inst $added {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set changed [add_nets_near $changed {M1 M2} $outlines]
+set crossing [expr {[dict size $changed] - $connected}]
+
+# Reroute the nets with M5 wires within two tracks of the combiner's new
+# pin. Revision A's abstract leaves that slot on the north edge open, and
+# the tile's M5 blockage over the combiner stops 0.5 um inside its edge,
+# so a wire of the tile may run where the pin and its stub now stand.
+set reach [expr {2 * [[[$db getTech] findLayer M5] getPitch]}]
+set stub [expr {round(1.0 * $dbu)}]
+set pin_box [[$combiner findITerm status_overflow] getBBox]
+set slot [list [list [expr {[$pin_box xMin] - $reach}] [expr {[$pin_box yMin] - $stub}] \
+    [expr {[$pin_box xMax] + $reach}] [expr {[$pin_box yMax] + $reach}]]]
+set before [dict size $changed]
+set changed [add_nets_near $changed M5 $slot]
+puts "eco: [expr {[dict size $changed] - $before}] nets pass the combiner's new pin"
+puts "eco: [dict size $changed] nets to reroute, $connected of them with changed pins, $crossing under new cells"
+set file [open $build/reports/5_eco_revb_nets.txt w]
+puts $file [join [lsort [dict keys $changed]] "\n"]
+close $file
+set violations [route_changed_nets $changed $build/reports/5_eco_revb_drc.rpt]
+if {$violations} {
+    utl::error FLW 169 "the detailed route left $violations violations"
+}
+save_stage 5_eco
