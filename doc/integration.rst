@@ -71,22 +71,28 @@ rst_core_n, rst_cfg_n           none      937 ps       937 ps        not checked
 
 The test pins and the scan ports get 20% of their clock's period in both
 modes, and in shift mode every other port gets 20% of the 10 ns shift period
-as well. A hold budget of 0 ps means that the outside may change a signal at
-the clock edge itself, and that it must accept a tile output that changes
-there. Every input is assumed to be driven by BUFx4_ASAP7_75t_R and every
-output to drive 4 fF. The tile holds every net to 320 ps of transition at
-SS, its pins included, so the chip's nets into the tile must meet the same
-limit. The reset pins have no clock relation, so the path from each to its
-synchronizers is bounded by one core period instead.
+as well. Each mode holds scan_en and test_mode constant by case analysis, so
+no path from either pin is timed and a change of mode is not covered by the
+tile's timing. A hold budget of 0 ps means that the outside may change a
+signal at the clock edge itself, and that it must accept a tile output that
+changes there. Every input is assumed to be driven by BUFx4_ASAP7_75t_R and
+every output to drive 4 fF. The tile's constraints hold every net to 320 ps
+of transition at every corner, its pins included, so the chip's nets into
+the tile must meet the same limit. The reset pins have no clock relation, so
+the path from each to its synchronizers is bounded by one core period
+instead.
 
 Because the budgets count from the tile's own registers, the chip's clock
 tree must balance those registers, at the clk_core pin plus the tile's
 insertion delay, against the registers of the units on the other side. The
 Liberty models give the insertion delay as the min_clock_tree_path and
-max_clock_tree_path arcs of each clock pin. On the second layout pass the
-tile's registers received clk_core 489.5 to 623.3 ps after the pin at SS,
-with a mean of 533.3 ps (runs record tile_second_pass). The closure layout
-will change these figures.
+max_clock_tree_path arcs of each clock pin. On the routed closure pass the
+tile's registers received clk_core 483.3 to 562.5 ps after the pin at SS,
+with a mean of 516.2 ps (runs record tile_closure_pass). The closure ECO
+then swapped 26 clock cells to SLVT, which brought every port register to
+within 39.7 ps of the mean at SS, 35.3 ps at TT and 35.6 ps at FF, against
+a limit of 46.9 ps (runs record tile_closure_eco, commit 5b7e02c). Read the
+insertion delay of the layout that you integrate from its own model.
 
 
 Clocks
@@ -191,10 +197,11 @@ and in shift mode they carry scan data.
 Scan and test pins
 ==================
 
-Scan replaces every functional flop with SDFHx1_ASAP7_75t_R and stitches
-chains of one clock domain each, at most 1,000 flops a chain. The link flops
-are in the chains. The reset synchronizer flops are not scanned. Each chain
-has a scan port bit of its own (ZGEMM tile interface, section Scan ports):
+Scan replaces every functional flop with the SDFH scan flop of the same
+drive and threshold and stitches chains of one clock domain each, at most
+1,000 flops a chain. The link flops are in the chains. The reset
+synchronizer flops are not scanned. Each chain has a scan port bit of its
+own (ZGEMM tile interface, section Scan ports):
 
 =================  =============  ========
 chains             port bits      clock
@@ -229,31 +236,36 @@ The static drop limit of 2.5% per rail is counted from the chip's bumps to
 the cells. It is divided between the levels, because their drops add
 (ZGEMM tile specification, section Clock, power and scan).
 
-========  =================  =========  =====================================
-level     share of the drop  at 0.63 V  measured from
-========  =================  =========  =====================================
-top       1.8%               11.3 mV    the bump sites on M9
-engine    0.7%               4.4 mV     the partition's M5 supply pins
-combiner  0.7%               4.4 mV     the partition's M5 supply pins
-========  =================  =========  =====================================
+========  =================  =====================================
+level     share of the drop  measured from
+========  =================  =====================================
+top       1.8%               the bump sites on M9
+engine    0.7%               the partition's M5 supply pins
+combiner  0.7%               the partition's M5 supply pins
+========  =================  =====================================
+
+Sign-off judges each share as a fraction of the typical corner's 0.70 V
+supply, so the top's 1.8% is 12.6 mV (runs record tile_ir_grid).
 
 Until the chip's bump map is known, the drop is fed at bump sites assumed
-50 um apart for each rail on M9, about 7 by 3 sites a rail on this die. The
-tile's sign-off configuration lists these sites as the voltage sources of
-its drop analysis, each feeding the M9 straps of its rail beneath it, and
-the macros draw their specified power, 3 mW for each of the 16 engine
-register files and 2 mW for each of the 4 other SRAMs, 56 mW in all. If the
-chip's bump map is sparser or places the sites otherwise, the drop check
-must be run again with it.
+50 um apart for each rail on M9, 7 by 3 sites a rail on this die, with the
+VSS sites 25 um east of the VDD sites. Each site is a 16 um pad that feeds
+its rail where the rail's M8 and M9 straps cross under it. The tile's
+sign-off configuration lists these crossings as the voltage sources of its
+drop analysis (144 for VDD and 152 for VSS), as scripts/bump_sources.tcl
+writes them from the die and the top grid. The macros draw their specified
+power, 3 mW for each of the 16 engine register files and 2 mW for each of
+the 4 other SRAMs, 56 mW in all. If the chip's bump map is sparser or
+places the sites otherwise, the sources must be written again from it and
+the drop check run again.
 
-The tile's drop figures under this model will be recorded in the runs table
-and the record of the tile's sign-off run in runs/, and in the README's table
-of targets. Until they pass, the tile's IR item stays listed in
-signoff/pending. The figures of the second layout pass in that list were
-taken before the drop was fed at the bump sites, so they do not describe
-this model. The partitions' own drops were last recorded at 0.69% in the
-engine and 0.19% in the combiner (runs records engine_signoff_second_route
-and combiner_signoff_second_route), on earlier layouts of both.
+Under this model the tile's closure ECO layout reads 1.07% on VDD and 0.87%
+on VSS against its 1.8% (runs record tile_closure_eco, commit 5b7e02c). The
+partitions' own drops were last recorded at 0.69% in the engine and 0.19%
+in the combiner (runs records engine_signoff_second_route and
+combiner_signoff_second_route), on earlier layouts of both, and at 0.14% in
+revision B's combiner on the closure outline (runs record
+revb_combiner_eco).
 
 All 20 macros are kit fakeram abstracts with a typical view only, so every
 power, drop and timing figure that includes them is an estimate.
@@ -262,12 +274,11 @@ power, drop and timing figure that includes them is an estimate.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of every level from its final layout, and
-``make signoff`` builds them too. Each level's views go to
-build/handoff/LEVEL. They are built from the checkout and the installed
-tools, and never committed. For one level whose layout is complete, run
-``make -f flow/level.mk LEVEL=zgemm_engine handoff``, which reruns no
-earlier stage while its inputs are unchanged.
+``make handoff`` builds the views of every revision A level from its final
+layout into build/handoff/LEVEL, and ``make signoff`` builds them too, after
+its checks. The views are built from the checkout and the installed tools,
+and never committed. The final stage reads the ECO stage's database in the
+partitions and the slew stage's database in the tile.
 
 =====================  =============================================================  ====================================
 file                   contents                                                       made from
@@ -287,21 +298,24 @@ LEVEL.scan_chains.tsv  scan chains with domain, length, inversion, first and las
 The macro cells are present in the GDS by name, without layout, because the
 kit's fakerams have none. You must merge the SRAMs' own layouts before the
 chip's DRC and LVS. The tile's netlist and SPEF hold the partitions as
-instances, whose netlists and SPEF are in their own folders.
+instances, whose netlists and SPEF are in their own folders. The tile's
+scan chain table is the one written when its clk_core chains were stitched
+again after its clock tree.
 
 Timing models
 -------------
 
-Each Liberty model is written from the level's final database and the
-flow's own extraction, with the functional constraints, in an OpenROAD
-session that holds that corner alone, because a session with several
-corners gives the fast model the slow delays. The models are written
-without the input drivers of the constraints, because a model would count
-a driver's delay into every arc. The tile's model reads the partitions'
-models of the same corner. The partitions' LEF gives M1 to M4 as covers
-and M5 as the routed wires, with the M5 straps as the VDD and VSS pins,
-because the top routes its link on M6 over the partitions. The tile's LEF
-covers every layer that it uses.
+flow/abstract.tcl writes each Liberty model from the level's final
+database and the final stage's extraction, with the functional constraints,
+in an OpenROAD session that holds that corner alone. A partition's models
+are the ones that its abstract stage wrote for the top. The tile's are
+written at hand-off, with its LEF in the slow corner's session. The models
+are written without the input drivers of the constraints, because a model
+would count a driver's delay into every arc. The tile's model reads the
+partitions' models of the same corner. The partitions' LEF gives M1 to M4
+as covers and M5 as the routed wires, with the M5 straps as the VDD and VSS
+pins, because the top routes its link on M6 over the partitions. The tile's
+LEF covers every layer that it uses.
 
 The models are less exact than the sign-off in three ways, which the
 comparison of the partitions' views with flat timing found (runs record
@@ -318,8 +332,9 @@ tile_view_flat_timing):
 
 Where a chip path through a tile pin has little margin, time it with the
 level's netlist and SPEF instead of its model. Every model includes the
-kit's fakeram macros through their typical-only view, derated by 10% at SS
-and FF, so the models are estimates.
+kit's fakeram macros through their typical-only view, and the 10% derate
+that the constraints give those macros is set aside with the others, so the
+models are estimates.
 
 Constraints
 -----------
@@ -328,41 +343,81 @@ Each SDC is the mode's constraints as the flow reads them after the final
 stage, written out by OpenSTA once the clock tree's delays are known. Times
 are in ps and capacitances in fF. The port delays refer to the clock pin of
 the register nearest the mean clock arrival (``-reference_pin``), so they
-need the level's netlist and parasitics. For the engine and the combiner,
-each written SDC was read back on the final database in place of the
-constraints it came from, and it gave the same setup and hold slacks at SS
-and FF in both modes.
+need the level's netlist and parasitics. Unlike the models, the SDC keep
+the BUFx4_ASAP7_75t_R drivers on the inputs and the 4 fF loads on the
+outputs.
 
-Revision B
-----------
+Building the views
+------------------
 
-``make handoff`` builds revision A's views. Revision B's views are to be
-taken in the same way from the ECO's databases under build/revb/flow, and
-the Makefile does not build them yet. The tile's pins, outline, pin order,
-clock tree and placement are those of revision A in both.
+A detailed route repeats exactly only at a fixed thread count, so
+``make signoff`` runs each level's tools at the count that its signed-off
+layout was routed with (engine 7, combiner 7, tile 12, revision B combiner
+4). ``make handoff`` alone uses NUM_CORES (8 unless you set it) for any
+stage that it has to run, so a level that it rebuilds may not match its
+sign-off run. To avoid that, give it the same counts
+(``make handoff THREADS_zgemm_engine=7 THREADS_zgemm_combiner=7
+THREADS_zgemm_tile=12``). For one level whose layout is complete, run
+``make -f flow/level.mk LEVEL=zgemm_engine NUM_CORES=7 handoff``, which
+reruns no earlier stage while its inputs are unchanged.
+
+What is built
+-------------
+
+======================  ===============================================  ==========================================
+level                   layout and sign-off                              hand-off views
+======================  ===============================================  ==========================================
+engine                  built by make signoff at commit 951c10b,         built by that run in
+                        SIGNOFF PASS                                     build/handoff/zgemm_engine
+combiner                built by make signoff at commit 951c10b,         built by that run in
+                        SIGNOFF PASS                                     build/handoff/zgemm_combiner
+tile                    closure ECO layout built by make signoff at      built by that run in
+                        commit 951c10b, SIGNOFF OPEN, 76 pins over the   build/handoff/zgemm_tile
+                        slew limit at SS
+combiner, revision B    built by make signoff at commit 951c10b,         not built
+                        SIGNOFF PASS
+tile, revision B        not built                                        not built
+======================  ===============================================  ==========================================
+
+Runs record make_signoff_clean gives the sign-off results of that run. The
+views were written but not read back.
+
+Later commits add two stages that have not yet run through make. The
+tile's slew stage (flow/eco_slew.tcl, with the tile's settings in
+flow/zgemm_tile/slew.mk) sizes the drivers of the routed slew misses after
+the ECO and reroutes their nets alone, and the tile's final stage reads its
+database. The next ``make handoff`` of the tile therefore writes views of a
+new layout. The revision B tile ECO (flow/eco_revb_tile.tcl) and the
+targets that write revision B's views to build/handoff/LEVEL_revb are also
+in place, and no revision B view has been built yet.
 
 
 Revisions A and B
 =================
 
-Both revisions are delivered. Revision A wraps a running sum that leaves
-its 120-bit range, and revision B returns the default quiet NaN for it and
-reports it in STATUS. Revision B is revision A with the overflow guard of
-eco/revb.patch, applied as an ECO to revision A's routed layouts (ZGEMM tile
-specification, section Revision B provisions).
+Both revisions are to be delivered. Revision A wraps a running sum that
+leaves its 120-bit range, and revision B returns the default quiet NaN for
+it and reports it in STATUS. Revision B is revision A with the overflow
+guard of eco/revb.patch, applied as an ECO to revision A's routed layouts
+(ZGEMM tile specification, section Revision B provisions). Only the
+combiner's ECO has been built so far. The tile's ECO is written and has not
+run.
 
-========================  ===================  =========================================
-item                      revision A           revision B
-========================  ===================  =========================================
-tile pins and outline     as above             the same, frozen
-STATUS bit 3 (overflow)   reads 0              sticky overflow of the last job
-overflowed part           wraps modulo 2^120   0x7FF8000000000000
-partial-sum bits 254:253  written as zero      guards of the imaginary and the real part
-combiner pins             as in the interface  adds status_overflow on its north edge
-combiner views            revision A's         the ECO's, at most 250 cells changed
-engine views              revision A's         revision A's, unchanged
-register file             revision A's         adds the overflow synchronizer
-========================  ===================  =========================================
+========================  =========================  =========================================
+item                      revision A                 revision B
+========================  =========================  =========================================
+tile layout               closure ECO layout         not built
+tile pins and outline     as above                   the same, frozen
+STATUS bit 3 (overflow)   reads 0                    sticky overflow of the last job
+overflowed part           wraps modulo 2^120         0x7FF8000000000000
+partial-sum bits 254:253  written as zero            guards of the imaginary and the real part
+combiner pins             as in the interface        adds status_overflow on its north edge
+combiner layout           routed by make             revision A's with 23 cells added and 4
+                                                     removed (runs record revb_combiner_eco)
+combiner views            LEF and Liberty by make    none yet
+engine views              revision A's               revision A's, unchanged
+register file             revision A's               adds the overflow synchronizer
+========================  =========================  =========================================
 
 No job of 16 passes or fewer can overflow, so both revisions give the same
 results there. STATUS.overflow keeps the previous job's value until the new

@@ -62,6 +62,12 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `tile_closure_eco`_ (whole tile)      zgemm_tile      eco        7.0       0.0        10.7       --        0     --
 `tile_closure_eco`_                   zgemm_tile      sign-off   7.0       0.0        10.8       --        0     --
 `revb_combiner_eco`_ (revision B)     zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
+`make_signoff_clean`_                 zgemm_engine    sign-off   3.7       0.0        3.1        --        0     --
+`make_signoff_clean`_                 zgemm_combiner  sign-off   3.0       0.0        4.4        --        0     --
+`make_signoff_clean`_                 zgemm_tile      sign-off   7.0       0.0        10.8       --        0     --
+`make_signoff_clean`_ (revision B)    zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
+`slew_stage_trial`_ (before)          zgemm_combiner  eco        3.1       0.0        4.4        --        --    --
+`slew_stage_trial`_ (after)           zgemm_combiner  slew       1.8       0.0        2.5        --        0     --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -88,6 +94,8 @@ Record                                Level           Stage      WNS (ps)  TNS (
 .. _tile_closure_pass: tile_closure_pass.rst
 .. _tile_closure_eco: tile_closure_eco.rst
 .. _revb_combiner_eco: revb_combiner_eco.rst
+.. _make_signoff_clean: make_signoff_clean.rst
+.. _slew_stage_trial: slew_stage_trial.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.

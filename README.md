@@ -24,15 +24,23 @@ The RTL is frozen (see below). The RTL, the reference model, the testbench,
 the constraints and the flow are complete for every level. Revision B, the
 overflow guard, exists as an RTL patch with its model, bench runs and
 sign-off configurations. Its combiner is built as an ECO on revision A's
-routed combiner and signed off; its tile ECO is not finished.
+routed combiner and signed off. Its tile ECO is written and wired into
+make, but it has not run yet.
 
-| Level | Layout | Whole `signoff run` | Open items |
+`make signoff` ran from a clean checkout of commit `951c10b` on a new
+machine ([clean run](runs/make_signoff_clean.rst)). It rebuilt every level
+from synthesis, passed the own checks and built the hand-off views. Its
+verdicts are in the table. The tile's figures are the recorded ones to the
+last digit, so the layout of the closure ECO rebuilds exactly from the
+committed files.
+
+| Level | Layout | Whole `signoff run` in the clean `make signoff` (commit `951c10b`) | Open items |
 |---|---|---|---|
-| `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 27 checks, figures recorded at commit `5b7e02c` | none |
-| `zgemm_combiner` | routed with its closure outline (147.2 x 93.4 um), GDS, views | **SIGNOFF PASS**, 27 checks, figures recorded at commit `5b7e02c` | none |
-| `zgemm_tile` | closure ECO routed to GDS: no router violation, die 358.56 x 179.28 um | **SIGNOFF OPEN**, 28 checks pass, figures recorded at commit `5b7e02c`: setup, hold, clocks, drc, lvs, ir, power, routing and the function checks pass | slew over 0.32 ns on 76 pins at SS |
-| `zgemm_combiner`, revision B | revision A's layout with the guard added by ECO (23 cells) | **SIGNOFF PASS**, 29 checks, figures recorded | none |
-| `zgemm_tile`, revision B | not built | not run | the tile's ECO |
+| `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 28 checks | none |
+| `zgemm_combiner` | routed with its closure outline (147.2 x 93.4 um), GDS, views | **SIGNOFF PASS**, 28 checks | none |
+| `zgemm_tile` | closure ECO routed to GDS: no router violation, die 358.56 x 179.28 um | **SIGNOFF OPEN**, 29 checks pass: setup, hold, clocks, drc, lvs, ir, power, routing and the function checks | slew over 0.32 ns on 76 pins at SS |
+| `zgemm_combiner`, revision B | revision A's layout with the guard added by ECO (23 cells) | **SIGNOFF PASS**, 30 checks | none |
+| `zgemm_tile`, revision B | not built | not run | the tile's ECO has not run |
 
 ![Tile, closure ECO routed](doc/images/zgemm_tile.png)
 
@@ -83,22 +91,32 @@ whole sign-off run (setup +2.7 ps, hold +4.3 ps). A note on the one-cycle
 accumulate loop is in [doc/accumulate_loop.rst](doc/accumulate_loop.rst).
 
 The tile is **not signed off**: its slew misses stand in
-[signoff/pending](signoff/pending), and `make signoff` has not yet run
-from a clean checkout. [runs/](runs/README.rst) holds the runs table and
-the record of each deciding run.
+[signoff/pending](signoff/pending). The slew stage that follows the ECO
+(flow/eco_slew.tcl) sizes the drivers of those misses on the routed
+database and reroutes their nets alone. It was tried on the combiner
+([slew stage](runs/slew_stage_trial.rst)) and has not yet run through make.
+[runs/](runs/README.rst) holds the runs table and the record of each
+deciding run.
 
 ## Known weaknesses
 
-- The tile's ECO stage took the routed database of its run by hand, with
-  its stamp rewritten, after the rule that keeps it was added to
-  flow/eco.tcl. The stage has not been rerun since.
+- The clean `make signoff` was started twice. The kernel ended the first
+  invocation for memory in the tile's detailed route, while a development
+  run shared the machine, and the second invocation went on from that
+  stage in the same checkout.
 - The tile's ECO places a BUFx4 beside the first repeater where a link
   crossing's middle falls on a macro, a weaker driver than the repeater it
-  follows. Most of the remaining slew misses are such crossings.
+  follows. Most of the remaining slew misses are such crossings, and
+  sizing alone leaves the longest of them over the limit, because their
+  delay is in the wire.
+- The slew stage and the revision B tile ECO have not run through make, so
+  `make signoff` at the current commit has not been run.
 - The tile's drc covers the 130 of 648 windows that sign-off draws.
-- Revision B's DRC sampling covered 15 of its 23 new cells. A mutant that
-  holds the status flag's set term at 1 survives, as do the control mutants
-  92, 96, 99, 100 and 101.
+- Revision B's DRC sampling covered 15 of its 23 new cells. In the clean
+  run, revision B's combiner sign-off leaves mutant 96 (the status flag's
+  set term held at 1) and mutant 26 (a bit of the leading-zero count
+  inverted) alive, and the tile's sign-off leaves five control mutants
+  (93, 97, 100, 101 and 102). Each run still meets its mutant bars.
 - The partition views carry one clock-to-output value and no derate, the
   engine uses its whole 0.7% share of the drop, and the top grid's M6
   pitch was tuned against the flow's drop analysis.
@@ -106,6 +124,7 @@ the record of each deciding run.
   scripts/check_plane_reads.tcl deletes its work folder before it builds,
   and checks neither --jobs nor --timeout. The four-state and latency checks
   write to fixed folders, so two runs at once collide.
+- flow/zgemm_tile/cts.tcl repeats parts of flow/cts.tcl.
 
 ## RTL freeze
 
@@ -122,7 +141,9 @@ um in rows), with the combiner at an aspect ratio of 0.63.
 Figures come from the runs named. The partitions' and the tile's sign-off
 figures come from whole sign-off runs of the layouts built with the flow of
 commit `5b7e02c` on the RTL of commit `4fb36d2`, recorded in
-runs/signoff.csv. The own checks' figures come from the same layouts.
+runs/signoff.csv. The clean `make signoff` of commit `951c10b` rebuilt the
+same layouts and passed the record check at every level, and the own
+checks' figures below are that run's.
 Rows marked first pass come from the top's flow of commit `0478920`.
 
 | Target | Specification | Measured | Run |
@@ -159,9 +180,9 @@ sign-off. The picture script also needs ImageMagick's `convert`.
 | `make test` | The continuous-integration run: model tests, the case check, lock, design, bench, mutants and coverage through `signoff`, the latency, four-state and plane read order checks, and the combiner and the engine through global placement with the combiner's floorplan check and the early sign-off of every level (about 15 minutes on 8 cores) |
 | `make place` | Every level through global placement (the top needs the routed partitions' views) |
 | `make final` | Every level to GDS, with the partitions' LEF and Liberty views |
-| `make final-revb` | Revision B's combiner, by ECO on revision A's routed combiner |
-| `make signoff` | `make final` and `make final-revb`, then `signoff run` of every level of both revisions (the tile's revision B not yet) and the project's own checks (several hours: the tile's ECO alone routes the whole tile again, about 1 h 40 min on 12 threads) |
-| `make handoff` | The hand-off views of every level in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
+| `make final-revb` | Revision B's combiner and tile, by ECO on revision A's routed layouts |
+| `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks and the hand-off views (2 h 7 min for revision A in the clean run, the tile's detailed route and ECO 45 and 49 min of it) |
+| `make handoff` | The hand-off views of every level of both revisions in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain table, SDC by mode |
 | `make revb-rtl` | Revision B's RTL, `eco/revb.patch` applied to a copy in `build/revb/rtl` |
 | `make function-revb` | Lock, design, bench, mutants and coverage of revision B through `signoff` (about 16 minutes on 4 cores) |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the reference model |
