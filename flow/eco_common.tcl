@@ -347,11 +347,28 @@ proc add_nets_near {changed layers boxes} {
 # because the router reads the clock trunks' rules back as spacing
 # violations to the rails and rips up their neighbours. The router writes
 # every net back, and a trunk written without its rule comes out tapered on
-# every segment, so a copy of each trunk's wires is kept off the net. The
-# router can also stop on a pin without an access point (DRT-1231) of a net
-# that it ripped up beside a changed one; that net is then routed too.
+# every segment, so a copy of each trunk's wires is kept off the net.
+#
+# The router can stop on a pin without an access point (DRT-1231) of a net
+# that it ripped up beside a changed one, and by then it has taken the
+# wires off every net. The net's name then goes to eco_extra_nets.txt and
+# the session fails with FLW-0183, so that the stage can start again from
+# the routed database with that net rerouted too.
 proc route_changed_nets {changed drc_report} {
     set block [ord::get_db_block]
+    set extra_file $::env(BUILD_DIR)/eco_extra_nets.txt
+    if {[file exists $extra_file]} {
+        set channel [open $extra_file]
+        foreach name [split [string trim [read $channel]] "\n"] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 184 "no net $name, which $extra_file names"
+            }
+            dict set changed $name $net
+        }
+        close $channel
+        puts "eco: [dict size $changed] nets to route with those of $extra_file"
+    }
 
     # Reconnect a pin of each net, since the incremental global route gives
     # new guides only to nets whose pins changed. A net that merely runs
@@ -392,34 +409,25 @@ proc route_changed_nets {changed drc_report} {
     check_placement
 
     set_thread_count $::env(NUM_CORES)
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> name pin]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> name pin]} {
             error $message
         }
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
             utl::error FLW 180 "the router names an unknown pin $name/$pin"
         }
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
+        set net [[$inst findITerm $pin] getNet]
         if {[dict exists $rules [$net getName]]} {
             utl::error FLW 181 "the router names a pin of the clock net [$net getName]"
         }
-        puts "eco: $name/$pin has no access point, [$net getName] is rerouted too"
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $iterm disconnect
-        $iterm connect $net
-        global_route -end_incremental -allow_congestion
-        dict set changed [$net getName] $net
+        set channel [open $extra_file a]
+        puts $channel [$net getName]
+        close $channel
+        utl::error FLW 183 "$name/$pin has no access point, [$net getName] goes to $extra_file"
     }
     set violations [detailed_route_num_drvs]
     puts "eco: [dict size $changed] nets routed, $violations router violations"

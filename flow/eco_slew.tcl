@@ -204,6 +204,7 @@ if {[info exists ::env(SLEW_CHECK)]} {
 }
 
 # Timing session: time the routed wires
+file delete $build/eco_extra_nets.txt
 read_db $build/5_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -296,7 +297,16 @@ puts $channel "set edits {$edits}"
 puts $channel "set misses_before $misses_before"
 puts $channel "set setup_before $setup_before"
 close $channel
-foreach session {SLEW_ROUTE SLEW_CHECK} {
-    exec env $session=1 openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
-        >@ stdout 2>@ stderr
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {exec env SLEW_ROUTE=1 openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
+        >@ stdout 2>@ stderr} message]
+    if {!$failed} {
+        break
+    }
+    if {$attempt == 3 || ![file exists $build/eco_extra_nets.txt]} {
+        utl::error FLW 175 "the slew round's route failed: $message"
+    }
+    puts "eco_slew: routing again with the nets of $build/eco_extra_nets.txt"
 }
+exec env SLEW_CHECK=1 openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
+    >@ stdout 2>@ stderr

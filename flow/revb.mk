@@ -78,11 +78,18 @@ $(B)/1_synth.v: $(REVB_RTL_STAMP) $(SETTINGS)
 # ECO on revision A's final database, then the final stage of revision A
 # on its result. Revision A's make rewrites its database unchanged unless
 # its stamp changes, so the ECO follows the stamp.
+# The tile's ECO starts again, up to three times, when the router stops on
+# a pin without an access point (FLW-0183), with that pin's net rerouted too.
 $(B)/5_eco.odb: $(REVISION_A_DIR)/6_final.stamp $(REVISION_A_DIR)/scan_chains.tsv $(SETTINGS) \
 		$(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(ECO_SCRIPT).tcl $(FLOW_DIR)/eco_common.tcl $(BLOCK_LEFS) $(BLOCK_LIBS) | $(REVISION_A_DIR)/6_final.odb
 	@mkdir -p $(B)/logs $(B)/reports
 	@echo "$(LEVEL): running the revision B ECO"
-	cd $(ROOT) && $(TIME) $(OPENROAD) flow/$(ECO_SCRIPT).tcl 2>&1 | tee $(B)/logs/5_eco_revb.log
+	rm -f $(B)/eco_extra_nets.txt
+	cd $(ROOT) && for attempt in 1 2 3; do \
+	    if $(TIME) $(OPENROAD) flow/$(ECO_SCRIPT).tcl 2>&1 | tee $(B)/logs/5_eco_revb.log; then break; fi; \
+	    grep -q 'FLW-0183' $(B)/logs/5_eco_revb.log && test $$attempt -lt 3; \
+	    echo "$(LEVEL): routing the ECO again with the nets of $(B)/eco_extra_nets.txt"; \
+	done
 
 $(B)/6_final.odb: $(B)/5_eco.odb $(FLOW_DIR)/final.tcl
 	@echo "$(LEVEL): running the final stage of revision B"
