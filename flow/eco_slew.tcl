@@ -68,8 +68,15 @@ proc worst_fraction {inst slews} {
 set guard [expr {[info exists ::env(SLEW_GUARD)] ? $::env(SLEW_GUARD) : 0.01}]
 set edits_file $build/5_slew_edits.tcl
 
-# Routing session: the edits that the timing session chose, on an
-# untouched copy of the routed database
+# Each round starts from the one before, since a rerouted net can come out
+# longer and miss where it met the limit before
+set round [expr {[info exists ::env(SLEW_ROUND)] ? $::env(SLEW_ROUND) : 1}]
+set input [expr {$round == 1 ? "5_eco" : "5_slew"}]
+
+# Routing session: the edits of every round so far, on an untouched copy
+# of the ECO's routed database. A round's own output has lost the guides
+# of the nets that it did not route, and the router cannot put back a
+# neighbour that it rips up without them.
 if {[info exists ::env(SLEW_ROUTE)]} {
     read_db $build/5_eco.odb
     source $::env(PLATFORM_DIR)/setRC.tcl
@@ -205,7 +212,12 @@ if {[info exists ::env(SLEW_CHECK)]} {
 
 # Timing session: time the routed wires
 file delete $build/eco_extra_nets.txt
-read_db $build/5_eco.odb
+set earlier {}
+if {$round > 1} {
+    source $edits_file
+    set earlier $all_edits
+}
+read_db $build/$input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -284,16 +296,20 @@ dict for {name reason} $stuck {
     puts "eco_slew: $name has no stronger cell"
 }
 if {![llength $edits]} {
-    puts "eco_slew: nothing to change, the routed database stands"
-    file copy -force $build/5_eco.odb $build/5_slew.odb
+    puts "eco_slew: nothing to change in round $round, the routed database stands"
+    if {$round == 1} {
+        file copy -force $build/5_eco.odb $build/5_slew.odb
+    }
     exit
 }
 
 # Route the edits in a session of its own, since this one's extraction
 # dropped the router's patches, then time the route in a third, since a
 # session reads one design
+set all_edits [dict merge $earlier $edits]
 set channel [open $edits_file w]
-puts $channel "set edits {$edits}"
+puts $channel "set edits {$all_edits}"
+puts $channel "set all_edits {$all_edits}"
 puts $channel "set misses_before $misses_before"
 puts $channel "set setup_before $setup_before"
 close $channel
@@ -308,5 +324,17 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco_slew: routing again with the nets of $build/eco_extra_nets.txt"
 }
-exec env SLEW_CHECK=1 openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
-    >@ stdout 2>@ stderr
+
+# A later round that fails its own checks leaves the round before it
+set failed [catch {exec env SLEW_CHECK=1 openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
+    >@ stdout 2>@ stderr} message]
+if {$failed && $round == 1} {
+    utl::error FLW 176 "the slew round failed its checks: $message"
+} elseif {$failed} {
+    puts "eco_slew: round $round rejected, the database of round [expr {$round - 1}] stands"
+    exit
+}
+if {$round < $::env(SLEW_ROUNDS)} {
+    exec env SLEW_ROUND=[expr {$round + 1}] openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
+        >@ stdout 2>@ stderr
+}

@@ -32,6 +32,12 @@ and extraction drops the router's patches:
    open net, fewer slew misses, no capacitance miss, no hold miss and no
    new setup miss.
 
+The tile runs two rounds (``SLEW_ROUNDS``). The second round's timing
+session reads the first round's database, and its routing session applies
+the edits of both rounds to the ECO's database again, since a round's own
+output keeps the guides of the nets that it routed only. A second round
+that fails its checks leaves the first round's database.
+
 Trial
 -----
 
@@ -86,7 +92,7 @@ early paths as well. At the tile the ECO leaves +10.8 ps of hold.
 Not run
 -------
 
-The stage has not run on the tile, whose routed database comes from the
-clean build. The combiner trial used a threshold far below the real one,
-so it says nothing about the tile's misses. The combiner's database from
+The combiner trial used a threshold far below the real one, so it says
+nothing about the tile's misses, and it ran one round. The tile's runs are
+in runs record tile_slew_stage. The combiner's database from
 the trial was not signed off and is not used by any level.

@@ -2,8 +2,10 @@
 
 # The full reroute of the ECO moves the link crossings, and some come over
 # the slew limit again (0.455 ns against 0.32 ns at SS), many of them driven
-# by an ECO buffer beside the crossing's first repeater. The round sizes
-# each driver that misses up to x16 and then to SLVT, five steps at most,
-# and routes the nets of the resized cells alone.
+# by an ECO buffer beside the crossing's first repeater. Each round sizes
+# every driver that misses up to x16 and then to SLVT, five steps at most,
+# and routes the nets of the changed cells alone. A second round takes the
+# nets that the first round's reroute brought over the limit.
 export SLEW_MAX_DRIVE = 16
 export SLEW_STEPS = 5
+export SLEW_ROUNDS = 2
