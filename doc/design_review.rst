@@ -251,10 +251,13 @@ The first full pass was reviewed from its run records and sign-off reports.
        (flow/zgemm_tile/link.tcl). Leaves with port registers are aimed 10 ps
        ahead of the mean arrival.
      - tile closure pass, placement and clock tree
-       (runs/tile_closure_pass.rst), closure ECO (runs/tile_closure_eco.rst)
-     - open (setup, hold and port skew pass on the closure ECO's whole
-       sign-off run; 76 pins at SS still miss the slew limit on link
-       crossings and link scan connections)
+       (runs/tile_closure_pass.rst), closure ECO (runs/tile_closure_eco.rst),
+       clean make signoff (runs/make_signoff_clean.rst), slew stage
+       (runs/tile_slew_stage.rst)
+     - open (setup, hold and port skew pass in the clean make signoff's
+       whole sign-off run, where 76 pins at SS miss the slew limit on link
+       crossings and link scan connections; the slew stage, run by hand,
+       leaves 13)
    * - 2
      - Every link flop came with an inverter (2,176 cells), since the kit's
        flops have only QN, while the requirements allow two flop stages and

@@ -91,10 +91,17 @@ whole sign-off run (setup +2.7 ps, hold +4.3 ps). A note on the one-cycle
 accumulate loop is in [doc/accumulate_loop.rst](doc/accumulate_loop.rst).
 
 The tile is **not signed off**: its slew misses stand in
-[signoff/pending](signoff/pending). The slew stage that follows the ECO
-(flow/eco_slew.tcl) sizes the drivers of those misses on the routed
-database and reroutes their nets alone. It was tried on the combiner
-([slew stage](runs/slew_stage_trial.rst)) and has not yet run through make.
+[signoff/pending](signoff/pending). A slew stage now follows the ECO
+(flow/eco_slew.tcl, [trial](runs/slew_stage_trial.rst)). In two rounds it
+sizes the drivers of the routed misses and reroutes the nets of the
+changed cells alone. Run by hand on the clean run's ECO database with the
+scripts of commit `fc2c544` ([tile slew stage](runs/tile_slew_stage.rst)),
+it changed 69 cells and rerouted 344 nets without a router violation, and
+the layout's whole sign-off run left 13 pins over the limit at SS instead
+of 76 (worst 0.408 ns instead of 0.455 ns), with every other check passing.
+What is left are link first stages whose own output still misses after
+sizing and crossings whose delay is in the wire. The stage has not run
+through make.
 [runs/](runs/README.rst) holds the runs table and the record of each
 deciding run.
 
@@ -110,7 +117,14 @@ deciding run.
   sizing alone leaves the longest of them over the limit, because their
   delay is in the wire.
 - The slew stage and the revision B tile ECO have not run through make, so
-  `make signoff` at the current commit has not been run.
+  `make signoff` at the current commit has not been run. The slew stage's
+  tile runs were by hand on a copy of the clean run's build, and its second
+  round ran from an edit list rebuilt from the first round's log, since
+  an earlier version of the round had overwritten it. The revision B tile
+  ECO has never run to the end.
+- The slew stage sizes one drive strength a step, five steps a round, and
+  counts a miss by the flow's extraction, which reads some link first
+  stages below the limit that sign-off reads above it.
 - The tile's drc covers the 130 of 648 windows that sign-off draws.
 - Revision B's DRC sampling covered 15 of its 23 new cells. In the clean
   run, revision B's combiner sign-off leaves mutant 96 (the status flag's
