@@ -256,7 +256,7 @@ The first full pass was reviewed from its run records and sign-off reports.
        (runs/tile_slew_stage.rst)
      - open (setup, hold and port skew pass in the clean make signoff's
        whole sign-off run, where 76 pins at SS miss the slew limit on link
-       crossings and link scan connections; the slew stage, run by hand,
+       crossings and link scan connections; the slew stage, run outside make,
        leaves 13)
    * - 2
      - Every link flop came with an inverter (2,176 cells), since the kit's

@@ -5,14 +5,14 @@ The closure ECO's layout misses the 320 ps slew limit on 76 pins at SS,
 all on link crossings and on the scan connections between link flops
 (runs record make_signoff_clean). The slew stage (flow/eco_slew.tcl, runs
 record slew_stage_trial) sizes the driver of every net that misses and
-routes the nets of the changed cells alone. It ran by hand on the ECO
+routes the nets of the changed cells alone. It ran outside make on the ECO
 database of the clean ``make signoff`` of commit 951c10b, copied to a
 development build, on 12 threads, with the tile's settings in
 flow/zgemm_tile/slew.mk. The first round ran with the scripts of commit
 5140f09 and the second with those of commit fc2c544. The second round's
 first attempt had overwritten the first round's edit list, so the list was
 rebuilt from the first round's log for the attempt that counts. The final stage and the GDS
-followed by hand as well, and the layout had a whole sign-off run
+followed outside make as well, and the layout had a whole sign-off run
 (``signoff run signoff/zgemm_tile.toml -j 12``, not recorded in
 runs/signoff.csv).
 

@@ -94,7 +94,7 @@ The tile is **not signed off**: its slew misses stand in
 [signoff/pending](signoff/pending). A slew stage now follows the ECO
 (flow/eco_slew.tcl, [trial](runs/slew_stage_trial.rst)). In two rounds it
 sizes the drivers of the routed misses and reroutes the nets of the
-changed cells alone. Run by hand on the clean run's ECO database with the
+changed cells alone. Run outside make on the clean run's ECO database with the
 scripts of commit `fc2c544` ([tile slew stage](runs/tile_slew_stage.rst)),
 it changed 69 cells and rerouted 344 nets without a router violation, and
 the layout's whole sign-off run left 13 pins over the limit at SS instead
@@ -118,7 +118,7 @@ deciding run.
   delay is in the wire.
 - The slew stage and the revision B tile ECO have not run through make, so
   `make signoff` at the current commit has not been run. The slew stage's
-  tile runs were by hand on a copy of the clean run's build, and its second
+  tile runs were outside make, on a copy of the clean run's build, and its second
   round ran from an edit list rebuilt from the first round's log, since
   an earlier version of the round had overwritten it. The revision B tile
   ECO has never run to the end.
