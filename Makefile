@@ -6,7 +6,7 @@ SHELL = /bin/bash
 NUM_CORES ?= 8
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 
-.PHONY: test model cases views function function-revb checks flow-ci place final handoff signoff revb-rtl clean
+.PHONY: test model cases views function function-revb checks flow-ci place final handoff signoff release revb-rtl clean
 
 # Continuous integration: every step runs, and the count of passed and
 # failed steps closes the output
@@ -117,5 +117,19 @@ signoff: views revb-rtl
 	$(FLOW) $(PINNED) handoff handoff-revb || { echo "hand-off views failed"; failed=1; }; \
 	test $$failed -eq 0
 
+# The release bars on the layouts that make signoff built: signoff run
+# --release of every configuration, each in a folder of its own so that the
+# sign-off runs' reports stay. An open item fails a configuration here.
+release:
+	mkdir -p build/logs build/release
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    rc=0; \
+	    signoff run signoff/$$config.toml --release -j $(NUM_CORES) --out build/release/$$config > build/logs/release_$$config.log 2>&1 || rc=$$?; \
+	    echo "release $$config: exit $$rc: $$(tail -1 build/logs/release_$$config.log)"; \
+	    test $$rc = 0 || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 clean:
-	rm -rf build/ci build/flow build/signoff
+	rm -rf build/ci build/flow build/signoff build/release

@@ -8,8 +8,10 @@ arrives. The reference model writes this update as a clear-or-hold select
 and a 120-bit signed three-input add (ZGEMM tile specification, sections
 Accumulation and pass merge and Pipeline and latency). The combiner keeps
 the same sums in carry-save form and stays cycle-exact at its ports. The
-figures below come from the routed layouts of zgemm_combiner and from the
-run record runs/accumulate_loop.rst.
+figures below come from the signed-off layouts of zgemm_combiner in both
+revisions, as the ``make signoff`` of commit 4803c30 built them (runs
+record make_signoff_release), and from the run record
+runs/accumulate_loop.rst.
 
 
 Structure
@@ -84,11 +86,11 @@ the SRAMs.
 Timing of revision A
 ====================
 
-Revision A's signed-off layout (build/flow/zgemm_combiner/6_final.odb) was
-timed with its own extraction, the functional constraints, SS for setup and
-FF for hold. The constraints have
-no exception on the loop, so every path below is a single-cycle path at
-0.937 ns.
+Revision A's signed-off layout (build/flow/zgemm_combiner/6_final.odb of
+the ``make signoff`` of commit 4803c30) was timed with its own extraction,
+the functional constraints, SS for setup and FF for hold. The constraints
+have no exception on the loop, so every path below is a single-cycle path
+at 0.937 ns.
 
 ==========================================  ======  ==========  ==========================================================
 path                                        corner  slack (ps)  start and end
@@ -167,25 +169,38 @@ Figures
 -------
 
 Revision B was timed with the same script on the database that its final
-stage wrote, build/revb/flow/zgemm_combiner/6_final.odb, with its own
-6_final.spef. Its sign-off is not covered here.
+stage wrote in the same ``make signoff`` run,
+build/revb/flow/zgemm_combiner/6_final.odb, with its own 6_final.spef. That
+layout passed its own sign-off run in the same ``make signoff``.
 
 ==========================================  ======  ==========  ==========
 path                                        corner  revision A  revision B
 ==========================================  ======  ==========  ==========
 worst setup into the running sums           SS      +303.5      +303.5
 running sum back into itself, setup         SS      +514.0      +514.1
-worst setup out of the running sums         SS      +57.6       +57.5
-enable of u_loop_gate, setup                SS      +532.4      +532.2
+worst setup out of the running sums         SS      +57.6       +57.4
+enable of u_loop_gate, setup                SS      +532.4      +532.3
 worst hold into the running sums            FF      +10.6       +10.6
 worst hold into their D pins                FF      +11.2       +11.2
 running sum back into itself, hold          FF      +12.1       +11.9
+setup into the guard register               SS      --          +106.0
+hold into the guard register                FF      --          +58.8
 whole combiner, setup                       SS      +3.1        +2.9
 whole combiner, hold                        FF      +4.4        +4.3
 ==========================================  ======  ==========  ==========
 
-Slacks are in ps. Each path starts and ends at the same registers in both
-revisions, and the placement boxes of the loop's cells agree to 0.1 um.
+Slacks are in ps. Each loop path starts and ends at the same registers in
+both revisions, and the placement boxes of the loop's cells agree to 0.1
+um.
+
+The guard's worst setup path starts at u_merge/addend[48] and runs
+through eleven gates of the merge adder's carry tree to the carry into bit
+119 (467 ps in cells). Two ECO gates then compare that carry with the
+operands' sign and OR in the stored guard (eco_top_carry_agrees and
+eco_merge_guard_next, 73 ps), and the path's wires add 25 ps. The guard
+therefore adds two gate delays to the adder's own carry path and leaves
+106 ps. Its hold path comes from u_merge/shifted[119] through the same two
+gates.
 
 
 Measuring the loop

@@ -151,6 +151,17 @@ worst_path "into the running sum" min fast -to $data_pins
 worst_path "into the running sum's D pins" min fast -to $d_pins
 worst_path "from the running sum back into it" min fast -from $registers -to $data_pins
 
+# Time the overflow guard register of revision B, where it exists
+set guard [get_cells -quiet {u_merge/merge_guard$_DFF_P_}]
+if {[llength $guard]} {
+    puts "loop: revision B guard at [get_full_name $guard]"
+    set guard_d [get_pins -of_objects $guard -filter "lib_pin_name == D"]
+    worst_path "into the overflow guard" max slow -to $guard_d
+    worst_path "into the overflow guard" min fast -to $guard_d
+} else {
+    puts "loop: no overflow guard register, revision A"
+}
+
 # Compare with the worst paths of the whole level
 foreach {side scene check} {max slow setup min fast hold} {
     set path [lindex [find_timing_paths -path_delay $side -scenes $scene] 0]
