@@ -278,7 +278,31 @@ puts "eco: [dict size $changed] nets to reroute, $connected of them with changed
 set file [open $build/reports/5_eco_revb_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file
-set violations [route_changed_nets $changed $build/reports/5_eco_revb_drc.rpt]
+# Revision A's final database comes from the slew stage, whose route left
+# guides only on the nets that it routed. The router can rip up a
+# neighbour without guides and leave it without wires (FLW-0182). Such nets
+# go to eco_extra_nets.txt, and the stage starts again with them rerouted
+# too, as after a pin without access point.
+if {[catch {route_changed_nets $changed $build/reports/5_eco_revb_drc.rpt} message]} {
+    if {![string match "*FLW-0182*" $message] && ![regexp {nets have no wires} $message]} {
+        error $message
+    }
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {![llength $unrouted]} {
+        error $message
+    }
+    set channel [open $::env(BUILD_DIR)/eco_extra_nets.txt a]
+    puts $channel [join $unrouted "\n"]
+    close $channel
+    utl::error FLW 183 "[llength $unrouted] nets lost their wires, first [lindex $unrouted 0]; they go to $::env(BUILD_DIR)/eco_extra_nets.txt"
+}
+set violations $message
 if {$violations} {
     utl::error FLW 169 "the detailed route left $violations violations"
 }
