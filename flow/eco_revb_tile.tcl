@@ -278,6 +278,92 @@ puts "eco: [dict size $changed] nets to reroute, $connected of them with changed
 set file [open $build/reports/5_eco_revb_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file
+
+# Return gcell-aligned guide boxes, as {layer x_min y_min x_max y_max} in
+# DBU, over the wires and vias of a net on the signal routing layers
+proc wire_guides {net} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set die [$block getDieArea]
+    set grid_x [[$block getGCellGrid] getGridX]
+    set grid_y [[$block getGCellGrid] getGridY]
+    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set boxes {}
+    set add {{layer a b} {
+        upvar boxes boxes die die grid_x grid_x grid_y grid_y step_x step_x step_y step_y bottom bottom top top
+        set level [$layer getRoutingLevel]
+        if {$level < $bottom || $level > $top} {
+            return
+        }
+        set x0 [expr {[lindex $grid_x 0] + (min([lindex $a 0], [lindex $b 0]) - [lindex $grid_x 0]) / $step_x * $step_x}]
+        set y0 [expr {[lindex $grid_y 0] + (min([lindex $a 1], [lindex $b 1]) - [lindex $grid_y 0]) / $step_y * $step_y}]
+        set x1 [expr {min([lindex $grid_x 0] + ((max([lindex $a 0], [lindex $b 0]) - [lindex $grid_x 0]) / $step_x + 1) * $step_x, [$die xMax])}]
+        set y1 [expr {min([lindex $grid_y 0] + ((max([lindex $a 1], [lindex $b 1]) - [lindex $grid_y 0]) / $step_y + 1) * $step_y, [$die yMax])}]
+        lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1]
+    }}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous ""
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            apply $add [$decoder getLayer] $point [expr {$previous eq "" ? $point : $previous}]
+            set previous $point
+        } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            if {$previous ne ""} {
+                apply $add [$via getBottomLayer] $previous $previous
+                apply $add [$via getTopLayer] $previous $previous
+            }
+        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set previous ""
+        }
+    }
+    return [lsort -unique $boxes]
+}
+
+# Revision A's final database comes from the slew stage, whose route kept
+# guides only on the nets that it routed (344 of 38,322). The incremental
+# global route gives new guides only to nets whose pins moved, so a net
+# that is rerouted only because it runs under a new cell or past the new
+# pin would reach the detailed router with neither wires nor guides, and
+# the router skips it (the first run through make lost 8 such nets). Each
+# such net gets guides over its own wires, one gcell wide, once the
+# incremental global route has ended, since that route may clear guides.
+set wire_guided [dict create]
+dict for {name net} $changed {
+    if {![llength [$net getGuides]] && [$net getWire] ne "NULL"} {
+        dict set wire_guided $name [wire_guides $net]
+    }
+}
+puts "eco: [dict size $wire_guided] nets to reroute have no guides and get guides over their wires"
+rename global_route eco_global_route
+proc global_route {args} {
+    eco_global_route {*}$args
+    if {"-end_incremental" ni $args} {
+        return
+    }
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set count 0
+    dict for {name boxes} $::wire_guided {
+        set net [$block findNet $name]
+        if {[llength [$net getGuides]]} {
+            continue
+        }
+        foreach box $boxes {
+            lassign $box layer_name x0 y0 x1 y1
+            set layer [$tech findLayer $layer_name]
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        incr count
+    }
+    puts "eco: $count nets got guides over their old wires"
+}
 # Revision A's final database comes from the slew stage, whose route left
 # guides only on the nets that it routed. The router can rip up a
 # neighbour without guides and leave it without wires (FLW-0182). Such nets

@@ -80,6 +80,7 @@ $(B)/1_synth.v: $(REVB_RTL_STAMP) $(SETTINGS)
 # its stamp changes, so the ECO follows the stamp.
 # The tile's ECO starts again, up to three times, when the router stops on
 # a pin without an access point (FLW-0183), with that pin's net rerouted too.
+# Any other failure, and a third FLW-0183, fails the stage.
 $(B)/5_eco.odb: $(REVISION_A_DIR)/6_final.stamp $(REVISION_A_DIR)/scan_chains.tsv $(SETTINGS) \
 		$(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(ECO_SCRIPT).tcl $(FLOW_DIR)/eco_common.tcl $(BLOCK_LEFS) $(BLOCK_LIBS) | $(REVISION_A_DIR)/6_final.odb
 	@mkdir -p $(B)/logs $(B)/reports
@@ -87,7 +88,7 @@ $(B)/5_eco.odb: $(REVISION_A_DIR)/6_final.stamp $(REVISION_A_DIR)/scan_chains.ts
 	rm -f $(B)/eco_extra_nets.txt
 	cd $(ROOT) && for attempt in 1 2 3; do \
 	    if $(TIME) $(OPENROAD) flow/$(ECO_SCRIPT).tcl 2>&1 | tee $(B)/logs/5_eco_revb.log; then break; fi; \
-	    grep -q 'FLW-0183' $(B)/logs/5_eco_revb.log && test $$attempt -lt 3; \
+	    if ! grep -q 'FLW-0183' $(B)/logs/5_eco_revb.log || test $$attempt -eq 3; then exit 1; fi; \
 	    echo "$(LEVEL): routing the ECO again with the nets of $(B)/eco_extra_nets.txt"; \
 	done
 
