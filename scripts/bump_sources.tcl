@@ -8,7 +8,7 @@ set usage {usage: tclsh scripts/bump_sources.tcl [options]
   --config FILE        level settings (default flow/zgemm_tile/config.mk)
   --vsrc PREFIX        also write PREFIX.VDD.csv and PREFIX.VSS.csv for analyze_power_grid -vsrc
   --help               print this text
-Prints the [power] sources of signoff/zgemm_tile.toml.}
+Prints the [power] sources of signoff/zgemm_tile.bumps.toml.}
 
 set bump_pitch 50.0
 set pad 16.0

@@ -1,4 +1,4 @@
-include = "signoff/zgemm_tile.limits.toml"
+include = ["signoff/zgemm_tile.limits.toml", "signoff/zgemm_tile.bumps.toml"]
 design = "design_revb.json"
 patience = 4
 
