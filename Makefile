@@ -86,10 +86,11 @@ final-revb: final revb-rtl
 	$(FLOW) final-revb
 
 # Every level of both revisions signed off, then the project's own checks
-# on revision A's final layouts, then the hand-off views. Under make -j3 the
-# partitions build side by side and their sign-off runs go beside the top's
-# flow. Each level's tools run at the thread count its signed-off layout was
-# routed with, since a detailed route repeats exactly only at a fixed count.
+# on revision A's final layouts and those that read layouts on revision
+# B's, then the hand-off views. Under make -j3 the partitions build side by
+# side and their sign-off runs go beside the top's flow. Each level's tools
+# run at the thread count its signed-off layout was routed with, since a
+# detailed route repeats exactly only at a fixed count.
 SIGNOFF_CONFIGS = zgemm_engine zgemm_combiner zgemm_tile zgemm_combiner_revb zgemm_tile_revb
 PINNED = THREADS_zgemm_engine=7 THREADS_zgemm_combiner=7 THREADS_zgemm_tile=12 \
 	THREADS_revb_zgemm_combiner=4 THREADS_revb_zgemm_tile=12 \
@@ -114,7 +115,34 @@ signoff: views revb-rtl
 	    echo "own check: $$check"; \
 	    tclsh scripts/$$check || { echo "own check failed: $$check"; failed=1; }; \
 	done; \
+	$(MAKE) --no-print-directory own-checks-revb || { echo "own checks of revision B failed"; failed=1; }; \
 	$(FLOW) $(PINNED) handoff handoff-revb || { echo "hand-off views failed"; failed=1; }; \
+	test $$failed -eq 0
+
+# The own checks that read layouts, on revision B's: scan shift, flat timing
+# and the targets with the IR shares. Revision B keeps revision A's engine,
+# so the checks read folders of links, one for the flow outputs and one for
+# the sign-off runs, that put the engine's revision A outputs beside
+# revision B's combiner and tile. They run after revision A's checks, whose
+# work folders they reuse.
+REVB_CHECKS = build/revb/checks
+.PHONY: own-checks-revb
+own-checks-revb:
+	rm -rf $(REVB_CHECKS)
+	mkdir -p $(REVB_CHECKS)/flow $(REVB_CHECKS)/signoff
+	ln -s $(CURDIR)/build/flow/zgemm_engine $(REVB_CHECKS)/flow/zgemm_engine
+	ln -s $(CURDIR)/build/revb/flow/zgemm_combiner $(REVB_CHECKS)/flow/zgemm_combiner
+	ln -s $(CURDIR)/build/revb/flow/zgemm_tile $(REVB_CHECKS)/flow/zgemm_tile
+	ln -s $(CURDIR)/build/signoff/zgemm_engine $(REVB_CHECKS)/signoff/zgemm_engine
+	ln -s $(CURDIR)/build/signoff/zgemm_combiner_revb $(REVB_CHECKS)/signoff/zgemm_combiner
+	ln -s $(CURDIR)/build/signoff/zgemm_tile_revb $(REVB_CHECKS)/signoff/zgemm_tile
+	@failed=0; \
+	echo "own check of revision B: check_scan.tcl"; \
+	tclsh scripts/check_scan.tcl --flow $(REVB_CHECKS)/flow || failed=1; \
+	echo "own check of revision B: check_flat_timing.tcl"; \
+	tclsh scripts/check_flat_timing.tcl --flow $(REVB_CHECKS)/flow --signoff $(REVB_CHECKS)/signoff || failed=1; \
+	echo "own check of revision B: check_targets.tcl --stage final"; \
+	tclsh scripts/check_targets.tcl --stage final --flow $(REVB_CHECKS)/flow --reports $(REVB_CHECKS)/signoff || failed=1; \
 	test $$failed -eq 0
 
 # The release bars on the layouts that make signoff built: signoff run
