@@ -75,8 +75,10 @@ Review of the plan
      - medium
      - The guard sits at the merge adder's upper bits with its flags piped to
        rounding, and revision A reserves room and slack there.
-     - revision B bench run deep, returning NaN and setting STATUS.overflow
-     - planned
+     - revision B bench run overflow, which starts with the jobs of deep,
+       returning NaN and setting STATUS.overflow (runs/revb_bench.rst)
+     - passed (revision B's sign-off in the release run, combiner and tile,
+       runs/make_signoff_release.rst)
    * - 6
      - An infinity in pass 0 of a two-pass job is forgotten at the merge and
        a finite result returned. An all-zero vector in a later pass moves the
@@ -144,7 +146,8 @@ Review of the plan
      - Each partition keeps 20% of the period for its side and the top wire
        gets the rest, 491 ps after uncertainty and derate.
      - flat timing of the engine-to-combiner paths
-     - planned
+     - passed (scripts/check_flat_timing.tcl in the release run,
+       runs/make_signoff_release.rst: engine-to-combiner setup +580.9 ps at SS, hold +0.5 ps at SS and +4.5 ps at FF)
 
 
 Second review
@@ -221,8 +224,9 @@ below 2^115, so no job of 16 passes or fewer can leave the range, and the
 smallest depth that can is 17 passes of (2 - 2^-52)(1 + i) against
 (2 - 2^-52)(1 - i).
 
-The revision B run of finding 5 comes with the ECO and its own sign-off
-configuration.
+The revision B run of finding 5 is the bench run overflow inside the
+sign-off of revision B's combiner and tile, in the release run
+(runs/make_signoff_release.rst).
 
 
 Review of the first full pass
@@ -254,10 +258,10 @@ The first full pass was reviewed from its run records and sign-off reports.
        (runs/tile_closure_pass.rst), closure ECO (runs/tile_closure_eco.rst),
        clean make signoff (runs/make_signoff_clean.rst), slew stage
        (runs/tile_slew_stage.rst)
-     - open (setup, hold and port skew pass in the clean make signoff's
-       whole sign-off run, where 76 pins at SS miss the slew limit on link
-       crossings and link scan connections; the slew stage, run outside make,
-       leaves 13)
+     - open (setup, hold and port skew pass in the release run's whole
+       sign-off run, runs/make_signoff_release.rst, where the slew stage
+       leaves 13 pins at SS over the slew limit on link crossings and link
+       scan connections, against 76 after the closure ECO)
    * - 2
      - Every link flop came with an inverter (2,176 cells), since the kit's
        flops have only QN, while the requirements allow two flop stages and
@@ -379,7 +383,8 @@ and the changed plan alone.
        cell, 7.0 a micron, about 6.5 beside the straps). The link's routes
        are judged at global route.
      - runs/grt_m6_transition_layer.rst, global route of the closure pass
-     - planned
+     - passed (the tile's global route in the release run ends with no
+       overflow, M6 at 34% of its capacity)
    * - 2
      - Port skew: the link flops move to the die edges, about 352 um from the
        clock root, and nothing aims them at the mean.

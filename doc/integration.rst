@@ -259,13 +259,11 @@ the 4 other SRAMs, 56 mW in all. If the chip's bump map is sparser or
 places the sites otherwise, the sources must be written again from it and
 the drop check run again.
 
-Under this model the tile's closure ECO layout reads 1.07% on VDD and 0.87%
-on VSS against its 1.8% (runs record tile_closure_eco, commit 5b7e02c). The
-partitions' own drops were last recorded at 0.69% in the engine and 0.19%
-in the combiner (runs records engine_signoff_second_route and
-combiner_signoff_second_route), on earlier layouts of both, and at 0.14% in
-revision B's combiner on the closure outline (runs record
-revb_combiner_eco).
+Under this model the tile's layout of release 1.0 reads 1.07% on VDD and
+0.87% on VSS against its 1.8%, the engine 0.69% and the combiner 0.14%
+against their 0.7%, in the sign-off runs of the release run (runs record
+make_signoff_release). Revision B's combiner reads 0.14% as well, and
+revision B's tile 1.07% and 0.87% under the same bump feed.
 
 All 20 macros are kit fakeram abstracts with a typical view only, so every
 power, drop and timing figure that includes them is an estimate.
@@ -274,10 +272,11 @@ power, drop and timing figure that includes them is an estimate.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of every revision A level from its final
-layout into build/handoff/LEVEL, and ``make signoff`` builds them too, after
-its checks. The views are built from the checkout and the installed tools,
-and never committed. The final stage reads the ECO stage's database in the
+``make handoff`` builds the views of every level of both revisions from
+its final layout, revision A's into build/handoff/LEVEL and revision B's
+into build/handoff/LEVEL_revb, and ``make signoff`` builds them too, after
+its checks. Revision B's engine is revision A's. The views are built from
+the checkout and the installed tools, and never committed. The final stage reads the ECO stage's database in the
 partitions and the slew stage's database in the tile.
 
 =====================  =============================================================  ====================================
@@ -364,32 +363,26 @@ reruns no earlier stage while its inputs are unchanged.
 What is built
 -------------
 
-======================  ===============================================  ==========================================
-level                   layout and sign-off                              hand-off views
-======================  ===============================================  ==========================================
-engine                  built by make signoff at commit 951c10b,         built by that run in
-                        SIGNOFF PASS                                     build/handoff/zgemm_engine
-combiner                built by make signoff at commit 951c10b,         built by that run in
-                        SIGNOFF PASS                                     build/handoff/zgemm_combiner
-tile                    closure ECO layout built by make signoff at      built by that run in
-                        commit 951c10b, SIGNOFF OPEN, 76 pins over the   build/handoff/zgemm_tile
-                        slew limit at SS
-combiner, revision B    built by make signoff at commit 951c10b,         not built
-                        SIGNOFF PASS
-tile, revision B        not built                                        not built
-======================  ===============================================  ==========================================
+The ``make signoff`` of release 1.0 (runs record make_signoff_release)
+built every level of both revisions and its hand-off views.
 
-Runs record make_signoff_clean gives the sign-off results of that run. The
-views were written but not read back.
+======================  ================================================  ==========================================
+level                   layout and sign-off                               hand-off views
+======================  ================================================  ==========================================
+engine                  SIGNOFF PASS, the same layout in both revisions   build/handoff/zgemm_engine
+combiner                SIGNOFF PASS                                      build/handoff/zgemm_combiner
+tile                    slew stage's layout, SIGNOFF OPEN, 13 pins over   build/handoff/zgemm_tile
+                        the slew limit at SS
+combiner, revision B    SIGNOFF PASS                                      build/handoff/zgemm_combiner_revb
+tile, revision B        ECO on revision A's tile, built by hand in the    build/handoff/zgemm_tile_revb, by hand
+                        same build folder; SIGNOFF OPEN, revision A's
+                        13 slew pins
+======================  ================================================  ==========================================
 
-Later commits add two stages that have not yet run through make. The
-tile's slew stage (flow/eco_slew.tcl, with the tile's settings in
-flow/zgemm_tile/slew.mk) sizes the drivers of the routed slew misses after
-the ECO and reroutes their nets alone, and the tile's final stage reads its
-database. The next ``make handoff`` of the tile therefore writes views of a
-new layout. The revision B tile ECO (flow/eco_revb_tile.tcl) and the
-targets that write revision B's views to build/handoff/LEVEL_revb are also
-in place, and no revision B view has been built yet.
+The views were written but not read back into a chip-level run. The
+tile's slew misses lie on link crossings inside the tile, so the tile's
+pins and models are not affected by them, but the layout is not signed
+off.
 
 
 Revisions A and B
@@ -399,14 +392,13 @@ Both revisions are to be delivered. Revision A wraps a running sum that
 leaves its 120-bit range, and revision B returns the default quiet NaN for
 it and reports it in STATUS. Revision B is revision A with the overflow
 guard of eco/revb.patch, applied as an ECO to revision A's routed layouts
-(ZGEMM tile specification, section Revision B provisions). Only the
-combiner's ECO has been built so far. The tile's ECO is written and has not
-run.
+(ZGEMM tile specification, section Revision B provisions).
 
 ========================  =========================  =========================================
 item                      revision A                 revision B
 ========================  =========================  =========================================
-tile layout               closure ECO layout         not built
+tile layout               slew stage's layout        revision A's with 4 cells added in the
+                                                     register file
 tile pins and outline     as above                   the same, frozen
 STATUS bit 3 (overflow)   reads 0                    sticky overflow of the last job
 overflowed part           wraps modulo 2^120         0x7FF8000000000000
@@ -414,7 +406,7 @@ partial-sum bits 254:253  written as zero            guards of the imaginary and
 combiner pins             as in the interface        adds status_overflow on its north edge
 combiner layout           routed by make             revision A's with 23 cells added and 4
                                                      removed (runs record revb_combiner_eco)
-combiner views            LEF and Liberty by make    none yet
+combiner views            LEF and Liberty by make    LEF and Liberty by make
 engine views              revision A's               revision A's, unchanged
 register file             revision A's               adds the overflow synchronizer
 ========================  =========================  =========================================

@@ -53,3 +53,17 @@ zgemm_tile,setup_slack_ns,0.006982
 zgemm_tile,synth_cells,26502
 zgemm_tile,timed_endpoints,36434
 zgemm_tile,wire_length_um,793919
+zgemm_tile_revb,bench_cycles_per_element,56
+zgemm_tile_revb,cell_area_um2,5874.84
+zgemm_tile_revb,core_area_um2,63125.6
+zgemm_tile_revb,die_area_um2,64282.6
+zgemm_tile_revb,excepted_endpoints,148
+zgemm_tile_revb,exceptions,8
+zgemm_tile_revb,hold_slack_ns,0.010616
+zgemm_tile_revb,max_delays_ns,0.937
+zgemm_tile_revb,period_ns,0.937
+zgemm_tile_revb,power_mw,129.233
+zgemm_tile_revb,setup_slack_ns,0.006668
+zgemm_tile_revb,synth_cells,26503
+zgemm_tile_revb,timed_endpoints,36442
+zgemm_tile_revb,wire_length_um,794241
