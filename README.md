@@ -1,5 +1,7 @@
 # ZGEMM tile
 
+Release 1.0
+
 The ZGEMM tile computes complex FP64 dot products for matrix multiplication
 by integer emulation. Each FP64 significand of a vector is aligned to a shared
 exponent and cut into seven signed 8-bit digits, four engines multiply digit
@@ -8,129 +10,130 @@ exactly in 120-bit integers and rounds the result to FP64. One tile delivers a
 complex dot product of depth 64 every 56 cycles at 1.067 GHz. It is built in
 ASAP7 as a top level (`zgemm_tile`) with two hardened partitions, the engine
 (`zgemm_engine`, placed four times) and the combiner (`zgemm_combiner`), and
-20 SRAM macros.
+20 SRAM macros. It is delivered in two revisions. Revision A wraps a running
+sum that leaves its 120-bit range. Revision B, built by a functional ECO on
+revision A's routed layouts, returns the default quiet NaN for that part and
+sets STATUS.overflow.
 
-![Tile after its clock tree](doc/images/zgemm_tile_placed.png)
+![Tile, release 1.0](doc/images/zgemm_tile.png)
 
-The picture shows the top level after its clock tree: the four engines in the
-corners, the combiner at the south centre, the staging SRAMs at the north
-centre and the mesh-link flops in strips along the west and east edges. The
-top's clock, port and repair buffers are drawn as "top". Placed pictures of
-the partitions are in [doc/images](doc/images).
+The picture shows revision A's tile as the release run built it: the four
+engines in the corners, the combiner at the south centre, the staging SRAMs
+at the north centre and the link strips along the west and east edges,
+under the M8 and M9 supply mesh.
 
-## Status
+## Release 1.0
 
-The RTL is frozen (see below). The RTL, the reference model, the testbench,
-the constraints and the flow are complete for every level. Revision B, the
-overflow guard, exists as an RTL patch with its model, bench runs and
-sign-off configurations. Its combiner is built as an ECO on revision A's
-routed combiner and signed off. Its tile ECO is written and wired into
-make, but it has not run yet.
+Every figure of this release comes from one `make -j4 signoff`, started
+from a clean checkout of commit `4803c30` on a new machine
+([release run](runs/make_signoff_release.rst)), unless its row names
+another run. It built both revisions of every level to GDS, ran the
+sign-off of every configuration and the project's own checks, and built
+the hand-off views. Revision B's tile stopped that make at its ECO. After
+two fixes to the ECO stage (commits `1872cf8` and `3519ebe`) and one to
+its sign-off configuration (commit `c3bde51`, the bump feed), it was
+built, signed off and checked by hand in the same build folder with the
+make targets that `make signoff` calls (commit `53d95d5`); its figures
+come from those runs. `make release`'s command, `signoff run --release`,
+then ran for every configuration on the same layouts.
 
-`make signoff` ran from a clean checkout of commit `951c10b` on a new
-machine ([clean run](runs/make_signoff_clean.rst)). It rebuilt every level
-from synthesis, passed the own checks and built the hand-off views. Its
-verdicts are in the table. The tile's figures are the recorded ones to the
-last digit, so the layout of the closure ECO rebuilds exactly from the
-committed files.
-
-| Level | Layout | Whole `signoff run` in the clean `make signoff` (commit `951c10b`) | Open items |
+| Level | Revision A | Revision B | `--release` (A / B) |
 |---|---|---|---|
-| `zgemm_engine` | routed, GDS, LEF and Liberty views | **SIGNOFF PASS**, 28 checks | none |
-| `zgemm_combiner` | routed with its closure outline (147.2 x 93.4 um), GDS, views | **SIGNOFF PASS**, 28 checks | none |
-| `zgemm_tile` | closure ECO routed to GDS: no router violation, die 358.56 x 179.28 um | **SIGNOFF OPEN**, 29 checks pass: setup, hold, clocks, drc, lvs, ir, power, routing and the function checks | slew over 0.32 ns on 76 pins at SS |
-| `zgemm_combiner`, revision B | revision A's layout with the guard added by ECO (23 cells) | **SIGNOFF PASS**, 30 checks | none |
-| `zgemm_tile`, revision B | not built | not run | the tile's ECO has not run |
+| `zgemm_engine` | **SIGNOFF PASS**, 28 checks | revision A's layout, unchanged | PASS |
+| `zgemm_combiner` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks, 23 cells added by ECO | PASS / PASS |
+| `zgemm_tile` | **SIGNOFF OPEN**, 29 checks pass, slew over 0.32 ns on 13 pins at SS | **SIGNOFF OPEN**, 29 checks pass, revision A's 13 slew pins (by hand, commit `c3bde51`) | FAIL / FAIL, on the open slew item alone |
 
-![Tile, closure ECO routed](doc/images/zgemm_tile.png)
+The engine and the combiner are signed off in both revisions. **The tile is
+not signed off** in either revision. Revision A's tile passes setup (+6.7
+ps at SS), hold (+10.6 ps at FF), clocks, drc, lvs, the drop at the bump
+sites, power, routing and every function check, and misses only the slew
+limit of 320 ps on 13 pins at SS (3 at TT and at FF, worst 0.408 ns), all
+on link crossings and on the scan connections between link flops. The
+miss stands in [signoff/pending](signoff/pending) with its cause, after
+three attempts at it: placing the link by script with planned repeaters,
+the closure ECO's sizing and buffering, and the slew stage's two sizing
+rounds. Revision B's tile is revision A's with four cells added in the
+register file. It keeps revision A's link and so its 13 slew pins, which
+stand in signoff/pending for it too.
 
-The picture shows the tile's GDS after the closure ECO, where the M8 and M9
-supply mesh covers most of the die.
+## Targets
 
-The closure pass ([closure pass](runs/tile_closure_pass.rst)) puts the
-fixes of the first full pass's review into one placement
-([design review](doc/design_review.rst)):
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Throughput | 56 cycles an element | 56 cycles | 56 cycles | bench run `workload` in each tile sign-off |
+| Element latency | 16 cycles at most | 15 cycles | 15 cycles | `scripts/check_latency.tcl` (revision A); revision B adds no pipeline stage |
+| Results | bit exact to the model | 12 of 12 bench runs pass | 12 of 12 bench runs pass with revision B | tile sign-off, bench |
+| Mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | 30 of 30, 15 of 20 | tile sign-off, mutants |
+| Coverage, tile | 90% of lines and branches | 99.4% and 99.1% | 99.4% and 99.1% | tile sign-off, coverage |
+| Setup and hold, engine | 0 ps at SS and FF | +3.7 ps setup, +3.1 ps hold | unchanged | engine sign-off |
+| Setup and hold, combiner | 0 ps at SS and FF | +3.0 ps setup, +4.4 ps hold | +2.7 ps setup, +4.3 ps hold | combiner sign-off |
+| ECO cells, combiner | 250 added or moved at most | -- | 23 | revision B combiner sign-off, goals |
+| Setup and hold, tile | 0 ps at SS and FF | +6.7 ps setup at SS, +10.6 ps hold at FF; flat timing +6.2 ps setup, +0.5 ps hold at SS and +3.1 ps at FF | +6.7 ps setup at SS, +10.6 ps hold at FF; flat timing +6.2 ps setup, +0.3 ps hold at SS and +3.1 ps at FF | tile sign-off, `scripts/check_flat_timing.tcl` |
+| Slew, tile | 320 ps | 13 pins over at SS, 3 at TT, 3 at FF, worst 0.408 ns | the same 13 pins at SS, 3 at TT, 3 at FF, worst 0.408 ns | tile sign-off, electrical |
+| Port skew, tile | port registers within 46.9 ps of the mean | 39.9 ps (SS), 35.5 ps (TT), 35.6 ps (FF); clock slew 33.8 ps at TT | 39.9, 35.5 and 35.6 ps; clock slew 33.8 ps at TT | tile sign-off, clocks |
+| Die | 64,300 um2 at most | 358.56 x 179.28 um, 64,283 um2 | the same, frozen | tile sign-off, goals |
+| Utilization | engine 54%, combiner 46% | 54.9% and 47.9% routed | the same | `scripts/check_targets.tcl --stage final` |
+| Channels between partitions | 12 um at most | 11.86 to 11.90 um | the same | `scripts/check_targets.tcl --stage final` |
+| SLVT share | 28% at most | 1.9% engine, 1.8% combiner, 2.2% tile | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`, by hand) |
+| IR-drop shares | 2.5% through the levels | engine and tile 1.76%, combiner and tile 1.21% | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`, by hand) |
+| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.14%, tile 1.07% VDD and 0.87% VSS fed at the bump sites | combiner 0.14%, tile 1.07% VDD and 0.87% VSS at the bump sites | each level's sign-off, ir |
+| Power at TT on the workload | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW, combiner 9.9 mW, tile 129.2 mW in all | combiner 9.9 mW, tile 129.2 mW | each level's sign-off, power |
+| DRC, LVS | no error beyond a stock block's | clean at every level (the tile's drc on the windows that sign-off draws) | clean in the combiner and the tile (the tile's drc on the windows that sign-off draws) | each level's sign-off |
+| Overflow depth | the 17th pass overflows | wraps modulo 2^120 | NaN and STATUS.overflow from the 17th pass | bench run `overflow`, [revision B bench](runs/revb_bench.rst) |
+| Cells at first synthesis | engine 22,000, combiner 19,000, top 13,000 | 13,459, 21,806, 27,589 | -- | [first synthesis](runs/first_synthesis.rst), commit `2b7b4b0` |
 
-- The combiner is shorter and wider, so the top's centre region grows from
-  68 to 78.8 um, and the staging SRAMs stand at the ends of the centre
-  column, 80 um apart, with the operand stream's logic between them.
-- The link's port buffers and flops stand beside their pins in bit order,
-  each crossing has a repeater in each channel, and the link has no
-  inverter: the second stage holds the complement.
-- Each engine pair gets its own plane-write stage one cycle later, and the
-  slicers report a vector done one cycle later to match
-  ([read order](runs/write_stage_schedule.rst)).
-- The partitions' abstracts give M5 as routed, so the global router no
-  longer halves M6 over them ([M6 rule](runs/grt_m6_transition_layer.rst),
-  [abstracts](runs/partition_abstract_m5.rst)).
-- The clock tree aims leaves with port registers 10 ps ahead of the mean
-  and places its delay buffers at their registers.
-- The drop is fed at the specified bump sites and the top grid is
-  stronger ([grid](runs/tile_ir_grid.rst)).
-- The tile's constraints hold every net to the kit's 320 ps of slew, since
-  the partition views carry no limit, and flat timing judges paths between
-  partitions ([views against flat timing](runs/tile_view_flat_timing.rst)).
-
-The ECO stage on the routed tile ([closure ECO](runs/tile_closure_eco.rst))
-fixes what the closure pass left: SLVT swaps of 26 clock cells bring the
-link strips' leaves back toward the mean, 254 link first stages are sized
-up and 36 buffers split long nets, and hold repair (412 buffers) keeps 5
-ps more on registers that partition outputs feed. Routing the changed nets
-alone never converged, so the stage now routes the whole tile again from
-its guides, which ends with no violation after 13 iterations (1 h 31 min on
-12 threads). Sign-off passes setup (+7.0 ps), hold (+10.8 ps), port skew,
-clock slew, drc on its 130 sampled windows, lvs and the drop at the bump
-sites. The reroute moved the link crossings, and 76 pins at SS still miss
-the slew limit (559 before), all on link crossings and the scan
-connections between link flops. Flat timing passes (setup +6.2 ps at SS,
-hold +0.5 ps at SS and +3.1 ps at FF), and so does the scan shift check.
-
-The combiner of revision B ([ECO](runs/revb_combiner_eco.rst)) adds 23
-cells to revision A's routed combiner, reroutes 248 nets and passes its
-whole sign-off run (setup +2.7 ps, hold +4.3 ps). A note on the one-cycle
-accumulate loop is in [doc/accumulate_loop.rst](doc/accumulate_loop.rst).
-
-The tile is **not signed off**: its slew misses stand in
-[signoff/pending](signoff/pending). A slew stage now follows the ECO
-(flow/eco_slew.tcl, [trial](runs/slew_stage_trial.rst)). In two rounds it
-sizes the drivers of the routed misses and reroutes the nets of the
-changed cells alone. Run outside make on the clean run's ECO database with the
-scripts of commit `fc2c544` ([tile slew stage](runs/tile_slew_stage.rst)),
-it changed 69 cells and rerouted 344 nets without a router violation, and
-the layout's whole sign-off run left 13 pins over the limit at SS instead
-of 76 (worst 0.408 ns instead of 0.455 ns), with every other check passing.
-What is left are link first stages whose own output still misses after
-sizing and crossings whose delay is in the wire. The stage has not run
-through make.
-[runs/](runs/README.rst) holds the runs table and the record of each
-deciding run.
+Timing figures are sign-off's worst slack of each mode and corner. The
+accumulate loop's own paths are in
+[doc/accumulate_loop.rst](doc/accumulate_loop.rst), and chip integration's
+notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Known weaknesses
 
-- The clean `make signoff` was started twice. The kernel ended the first
-  invocation for memory in the tile's detailed route, while a development
-  run shared the machine, and the second invocation went on from that
-  stage in the same checkout.
+- The tile is not signed off in either revision: 13 slew pins at SS
+  remain on link crossings (see the release section and
+  [signoff/pending](signoff/pending)).
+- `make signoff` has not yet run through revision B's tile in one
+  invocation. In the release run its ECO stopped: revision A's final
+  database comes from the slew stage, whose route keeps guides only on the
+  344 nets it routed, and the incremental global route gives new guides
+  only to nets whose pins moved, so 8 nets that run under the new cells
+  reached the router with neither wires nor guides and lost their wires
+  (FLW-0182). The stage now gives such nets guides over their old wires,
+  and its retry loop, which also started again after any failure and
+  ended without an error after a failed last attempt, now fails. Revision
+  B's tile configuration also lacked the bump feed, so its IR-drop check
+  would have fed the grid at every M9 supply pin; both configurations now
+  include signoff/zgemm_tile.bumps.toml.
+- The flow's own timing reports of revision B's tile (the ECO report, the
+  shift-mode report and the hand-off Liberty views) do not find the five
+  new synchronizer nets and cells in the parasitics file (STA-1650), since
+  they carry two-level names in a database that keeps the register file's
+  hierarchy, and time them without wire parasitics. Their paths lie
+  inside the tile, from the combiner's flag through the synchronizer to
+  STATUS bit 3. Sign-off extracts its own parasitics and finds them.
+- The slew stage sizes one drive strength a step, five steps a round, and
+  counts a miss by the flow's extraction. It adds no buffer, so crossings
+  whose delay is in the wire stay over the limit.
 - The tile's ECO places a BUFx4 beside the first repeater where a link
   crossing's middle falls on a macro, a weaker driver than the repeater it
-  follows. Most of the remaining slew misses are such crossings, and
-  sizing alone leaves the longest of them over the limit, because their
-  delay is in the wire.
-- The slew stage and the revision B tile ECO have not run through make, so
-  `make signoff` at the current commit has not been run. The slew stage's
-  tile runs were outside make, on a copy of the clean run's build, and its second
-  round ran from an edit list rebuilt from the first round's log, since
-  an earlier version of the round had overwritten it. The revision B tile
-  ECO has never run to the end.
-- The slew stage sizes one drive strength a step, five steps a round, and
-  counts a miss by the flow's extraction, which reads some link first
-  stages below the limit that sign-off reads above it.
-- The tile's drc covers the 130 of 648 windows that sign-off draws.
-- Revision B's DRC sampling covered 15 of its 23 new cells. In the clean
-  run, revision B's combiner sign-off leaves mutant 96 (the status flag's
-  set term held at 1) and mutant 26 (a bit of the leading-zero count
-  inverted) alive, and the tile's sign-off leaves five control mutants
-  (93, 97, 100, 101 and 102). Each run still meets its mutant bars.
+  follows.
+- The tile's drc covers the windows that sign-off draws, not the whole die.
+- Mutants survive in every configuration's draw while each run meets its
+  bars: engine 97 and 108, combiner 17, 24 and 107, revision B combiner 26
+  and 96, and the tile's control mutants 93, 97, 100, 101 and 102
+  ([release run](runs/make_signoff_release.rst) gives each change and what
+  is known of it). Combiner 17, 24 (revision B 26) and revision B's 96
+  show at the ports with stimuli that the release record gives, and the
+  bench has no case for them yet; engine 97 and 108 and combiner 107 can
+  never show there. A copy of the bench with a 0.5 ns core reset pulse,
+  made to probe those three, also failed once without any mutant (at
+  sweep offset 1), and that failure was not looked into.
+- Flat timing keeps 0.3 ps of hold at SS in revision B and 0.5 ps in
+  revision A, on engine-to-combiner paths.
+- The release run's own checks (scan shift, flat timing, targets,
+  latency, four-state) read revision A's layouts. Those that read layouts
+  ran by hand on revision B's with the new `own-checks-revb` target and
+  passed. The latency and four-state checks have not run on revision B.
 - The partition views carry one clock-to-output value and no derate, the
   engine uses its whole 0.7% share of the drop, and the top grid's M6
   pitch was tuned against the flow's drop analysis.
@@ -150,38 +153,6 @@ each engine pair has its own plane-write stage. The outline at freeze is
 358.6 x 179.3 um, and the closure floorplan takes it whole (358.56 x 179.28
 um in rows), with the combiner at an aspect ratio of 0.63.
 
-## Targets
-
-Figures come from the runs named. The partitions' and the tile's sign-off
-figures come from whole sign-off runs of the layouts built with the flow of
-commit `5b7e02c` on the RTL of commit `4fb36d2`, recorded in
-runs/signoff.csv. The clean `make signoff` of commit `951c10b` rebuilt the
-same layouts and passed the record check at every level, and the own
-checks' figures below are that run's.
-Rows marked first pass come from the top's flow of commit `0478920`.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | 56 cycles an element | 56 cycles | bench run `workload` |
-| Element latency | 16 cycles at most | 15 cycles | `scripts/check_latency.tcl` |
-| Results | bit exact to the model | 12 of 12 bench runs pass | `signoff run --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 99.4% and 99.1% | `signoff run --only coverage` (in CI) |
-| Setup and hold, engine | 0 ps at SS and FF | +3.7 ps setup, +3.1 ps hold | engine sign-off, runs/signoff.csv |
-| Setup and hold, combiner | 0 ps at SS and FF | +3.0 ps setup, +4.4 ps hold | combiner sign-off, runs/signoff.csv |
-| Setup and hold, combiner, revision B | 0 ps at SS and FF | +2.7 ps setup, +4.3 ps hold | revision B combiner sign-off at commit `d1d7ea5`, runs/signoff.csv |
-| ECO cells, combiner, revision B | 250 added or moved at most | 23 | revision B combiner sign-off, goals |
-| Setup and hold, tile | 0 ps at SS and FF | +7.0 ps setup at SS, +10.8 ps hold at FF; flat timing +6.2 ps setup, +0.5 ps hold | tile sign-off and `scripts/check_flat_timing.tcl`, [closure ECO](runs/tile_closure_eco.rst) |
-| Clock arrival, tile | partitions balanced to the top, port registers within 46.9 ps of the mean | clk_core mean 516.0 ps at SS, port registers within 39.7 ps (SS), 35.3 ps (TT), 35.6 ps (FF) of the mean; clock slew 33.8 ps at TT | tile sign-off, clocks |
-| Utilization | engine 54%, combiner 46% | 54.9% and 47.9% routed | `scripts/check_targets.tcl --stage final` |
-| Channels between partitions | 12 um at most | 11.86 to 11.90 um | `scripts/check_targets.tcl --stage final` |
-| SLVT share | 28% at most | 1.9% engine, 1.8% combiner, 2.2% tile | `scripts/check_targets.tcl --stage final` |
-| IR-drop shares | 2.5% through the levels | engine and tile 1.76%, combiner and tile 1.21% | `scripts/check_targets.tcl --stage final` |
-| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.14%, tile 1.07% VDD and 0.87% VSS fed at the bump sites | partitions' and tile sign-off |
-| Power | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW with 12.6 mW of macros, combiner 9.9 mW with 4.3 mW of macros, tile 129.2 mW in all at TT on the workload | partitions' and tile sign-off |
-| DRC, LVS | no error beyond a stock block's | clean at every level (tile drc on the 130 windows that sign-off draws) | partitions' and tile sign-off |
-| Cells at first synthesis | engine 22,000, combiner 19,000, top 13,000 | 13,459, 21,806, 27,589 | [first synthesis](runs/first_synthesis.rst) |
-
 ## Using the repository
 
 You need the tools of the ASAP7 flow on the machine: OpenROAD with
@@ -195,7 +166,8 @@ sign-off. The picture script also needs ImageMagick's `convert`.
 | `make place` | Every level through global placement (the top needs the routed partitions' views) |
 | `make final` | Every level to GDS, with the partitions' LEF and Liberty views |
 | `make final-revb` | Revision B's combiner and tile, by ECO on revision A's routed layouts |
-| `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks and the hand-off views (2 h 7 min for revision A in the clean run, the tile's detailed route and ECO 45 and 49 min of it) |
+| `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks on revision A and on revision B (`make own-checks-revb`) and the hand-off views. The release run took 5 h 17 min until it stopped at revision B's tile ECO, of which the tile's detailed route, ECO and slew stage took 45, 52 and 61 min; revision B's tile ECO and sign-off then took about 25 min each |
+| `make release` | `signoff run --release` of every configuration on the layouts that `make signoff` built, each into build/release/NAME |
 | `make handoff` | The hand-off views of every level of both revisions in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain table, SDC by mode |
 | `make revb-rtl` | Revision B's RTL, `eco/revb.patch` applied to a copy in `build/revb/rtl` |
 | `make function-revb` | Lock, design, bench, mutants and coverage of revision B through `signoff` (about 16 minutes on 4 cores) |
