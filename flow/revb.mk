@@ -117,6 +117,7 @@ $(B)/6_final.gds: $(B)/6_final.odb $(B)/klayout.lyt $(BLOCK_GDS)
 		-rd out_file=$(B)/6_final.tmp.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/6_gds.log
 	@! grep -q '^\[ERROR\]' $(B)/logs/6_gds.log
+	python3 $(FLOW_DIR)/gds_dates.py $(B)/6_final.tmp.gds
 	mv $(B)/6_final.tmp.gds $@
 
 # Views of a revision B partition for the tile: the LEF, and a timing
