@@ -103,17 +103,22 @@ handoff-revb: $(addprefix handoff_revb-,$(REVB_LEVELS))
 # the partitions' runs go side by side with the top's flow under make -j.
 # A run's exit status is kept in build/logs/signoff_NAME.rc and never stops
 # the make, so that every configuration is judged; make signoff reads them.
+# The recipe's shell stops at the first failing command, so the status is
+# caught before it is written.
 SIGNOFF_CONFIGS = $(LEVELS) zgemm_combiner_revb zgemm_tile_revb
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval SIGNOFF_JOBS_$(config) ?= $(NUM_CORES)))
 .PHONY: signoff-levels $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff-zgemm_engine: gds-zgemm_engine abstract-zgemm_engine
 signoff-zgemm_combiner: gds-zgemm_combiner abstract-zgemm_combiner
-signoff-zgemm_tile: gds-zgemm_tile
+# The tile's run reads the partitions' sign-off reports (the levels check,
+# and each partition's power), and a partition's run empties its folder
+# when it starts, so the tile's run waits for theirs.
+signoff-zgemm_tile: gds-zgemm_tile signoff-zgemm_engine signoff-zgemm_combiner
 signoff-zgemm_combiner_revb: eco_revb-zgemm_combiner
 signoff-zgemm_tile_revb: eco_revb-zgemm_tile
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	mkdir -p $(ROOT)/build/logs
 	cd $(ROOT) && rm -f build/logs/signoff_$*.rc && \
-	{ signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) > build/logs/signoff_$*.log 2>&1; echo $$? > build/logs/signoff_$*.rc; }
+	{ rc=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) > build/logs/signoff_$*.log 2>&1 || rc=$$?; echo $$rc > build/logs/signoff_$*.rc; }
 	@echo "$*: $$(tail -1 $(ROOT)/build/logs/signoff_$*.log)"
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
