@@ -35,7 +35,14 @@ its sign-off configuration (commit `c3bde51`, the bump feed), it was
 built, signed off and checked by hand in the same build folder with the
 make targets that `make signoff` calls (commit `53d95d5`); its figures
 come from those runs. `make release`'s command, `signoff run --release`,
-then ran for every configuration on the same layouts.
+then ran for every configuration on the same layouts. A second
+`make -j4 signoff` in the same build folder at commit `d09e22d`
+([repeat run](runs/make_signoff_repeat.rst)) rebuilt revision B's
+combiner and tile through make, with the same netlists and GDS, and gave
+the same verdicts in one invocation, apart from revision A's tile, whose
+sign-off ran beside the partitions' and failed on their missing reports
+(a fault of make signoff, fixed in commit `1779184`; the tile's run was
+repeated by hand).
 
 | Level | Revision A | Revision B | `--release` (A / B) |
 |---|---|---|---|
@@ -92,8 +99,9 @@ notes are in [doc/integration.rst](doc/integration.rst).
 - The tile is not signed off in either revision: 13 slew pins at SS
   remain on link crossings (see the release section and
   [signoff/pending](signoff/pending)).
-- `make signoff` has not yet run through revision B's tile in one
-  invocation. In the release run its ECO stopped: revision A's final
+- `make signoff` has not yet run from a clean checkout through revision
+  B's tile in one invocation; the repeat run did so on the release run's
+  build. In the release run revision B's tile ECO stopped: revision A's final
   database comes from the slew stage, whose route keeps guides only on the
   344 nets it routed, and the incremental global route gives new guides
   only to nets whose pins moved, so 8 nets that run under the new cells
@@ -103,7 +111,11 @@ notes are in [doc/integration.rst](doc/integration.rst).
   ended without an error after a failed last attempt, now fails. Revision
   B's tile configuration also lacked the bump feed, so its IR-drop check
   would have fed the grid at every M9 supply pin; both configurations now
-  include signoff/zgemm_tile.bumps.toml.
+  include signoff/zgemm_tile.bumps.toml. On built layouts, make
+  signoff ran the tile's sign-off beside the partitions' and lost a failing
+  run's exit status; both are fixed (commit `1779184`) but not yet run
+  through make. Revision B's GDS streams kept their date headers until
+  commit `78ec0c5`.
 - The flow's own timing reports of revision B's tile (the ECO report, the
   shift-mode report and the hand-off Liberty views) do not find the five
   new synchronizer nets and cells in the parasitics file (STA-1650), since
