@@ -86,8 +86,9 @@ flat timing with the release run's figures (at SS setup +6.2 ps, hold
 Flat timing read the tile's sign-off folder of the failed run, whose
 netlist and parasitics that run had written in full. The targets check
 passed too, but its IR shares (1.53% and 0.98%) read the failed run's
-tile drop, 0.85%, which left the partitions' currents out; the release
-run's 1.76% and 1.21% stand.
+tile drop, 0.85%, which left the partitions' currents out. Run again by
+hand after the tile's repeated sign-off (``tclsh scripts/check_targets.tcl
+--stage final``), it gave the release run's 1.76% and 1.21% (tile 1.07%).
 
 ``own-checks-revb`` passed on revision B's layouts: 35 chains shift, flat
 timing at SS setup +6.2 ps and hold +0.3 ps, at FF setup +202.9 ps and
