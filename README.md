@@ -179,6 +179,7 @@ sign-off. The picture script also needs ImageMagick's `convert`.
 | `make final` | Every level to GDS, with the partitions' LEF and Liberty views |
 | `make final-revb` | Revision B's combiner and tile, by ECO on revision A's routed layouts |
 | `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks on revision A and on revision B (`make own-checks-revb`) and the hand-off views. The release run took 5 h 17 min until it stopped at revision B's tile ECO, of which the tile's detailed route, ECO and slew stage took 45, 52 and 61 min; revision B's tile ECO and sign-off then took about 25 min each |
+| `make own-checks-revb` | Scan shift, flat timing and the targets with the IR shares on revision B's layouts, beside revision A's engine (part of `make signoff`) |
 | `make release` | `signoff run --release` of every configuration on the layouts that `make signoff` built, each into build/release/NAME |
 | `make handoff` | The hand-off views of every level of both revisions in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain table, SDC by mode |
 | `make revb-rtl` | Revision B's RTL, `eco/revb.patch` applied to a copy in `build/revb/rtl` |
