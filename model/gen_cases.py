@@ -153,6 +153,15 @@ def merge_case(rng):
     rows = [near_top_vector(rng, False) for _ in range(15)]
     columns = [near_top_vector(rng, True) for _ in range(15)]
     jobs.append(element_job(rows, columns))
+
+    # a later pass whose real sum is zero and whose imaginary sum is not, so that the
+    # accumulator must not take the pass as a zero sum
+    jobs.append(element_job([vector([1.0]), vector([1.0])], [vector([1.0]), vector([1j])]))
+
+    # one vector whose values span 53 binades, so that the merged sum's leading one or
+    # first sign change falls in bits 53 to 48 of the leading-zero count
+    for low in (2.0 ** -53, -2.0 ** -53):
+        jobs.append(element_job([vector([1.0, low])], [vector([0, 0.5, 1.0])]))
     return jobs
 
 
@@ -252,8 +261,10 @@ def overflow_case(rng):
     conjugate = fill(top, top | NEGATIVE)
     zero = fill(0, 0)
 
-    # imaginary part alone at the smallest overflowing depth
+    # imaginary part alone at the smallest overflowing depth, then a job of a single one-pass
+    # element at the same address, whose result clears the flag
     jobs.append(element_job([fill(top, top)] * 17, [fill(top, top)] * 17))
+    jobs.append(element_job([vector([1.0])], [vector([1.0])]))
 
     # One element a row against a held conjugate column, each leaving the range in pass 17 or
     # not at all: later passes in range, zero passes, passes that undo the wrap, the imaginary
