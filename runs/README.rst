@@ -126,7 +126,8 @@ Records that decided something without a layout run of their own:
 `tile_view_flat_timing <tile_view_flat_timing.rst>`_,
 `tile_ir_grid <tile_ir_grid.rst>`_,
 `write_stage_schedule <write_stage_schedule.rst>`_,
-`revb_bench <revb_bench.rst>`_ and
+`revb_bench <revb_bench.rst>`_,
+`bench_survivor_cases <bench_survivor_cases.rst>`_ and
 `accumulate_loop <accumulate_loop.rst>`_.
 The file signoff.csv holds the sign-off figures that the record check
 compares, as ``signoff run --record`` writes them. Sign-off rows read the

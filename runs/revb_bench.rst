@@ -152,3 +152,7 @@ of revision A's reports and are unverified until then. The exact clk_cfg
 edge at which a new overflow shows is not measured, since the bench does
 not see the combiner's flag, and revision A's sign-off configuration does
 not run ``overflow``, because its bench already has twelve runs.
+
+The overflow run later gained a one-pass job after job 4, as
+`bench_survivor_cases <bench_survivor_cases.rst>`_ records, so its jobs
+from 5 on are one higher than in the tables above.
