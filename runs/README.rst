@@ -80,6 +80,11 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `make_signoff_repeat`_ (by hand)      zgemm_tile      sign-off   6.7       0.0        10.6       --        0     --
 `make_signoff_repeat`_ (revision B)   zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
 `make_signoff_repeat`_ (revision B)   zgemm_tile      sign-off   6.7       0.0        10.6       --        0     --
+`make_signoff_1_0`_                   zgemm_engine    sign-off   3.7       0.0        3.1        --        0     --
+`make_signoff_1_0`_                   zgemm_combiner  sign-off   3.0       0.0        4.4        --        0     --
+`make_signoff_1_0`_                   zgemm_tile      sign-off   6.7       0.0        10.6       --        0     --
+`make_signoff_1_0`_ (revision B)      zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
+`make_signoff_1_0`_ (revision B)      zgemm_tile      sign-off   6.7       0.0        10.6       --        0     --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -111,6 +116,7 @@ Record                                Level           Stage      WNS (ps)  TNS (
 .. _tile_slew_stage: tile_slew_stage.rst
 .. _make_signoff_release: make_signoff_release.rst
 .. _make_signoff_repeat: make_signoff_repeat.rst
+.. _make_signoff_1_0: make_signoff_1_0.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.

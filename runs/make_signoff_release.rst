@@ -1,5 +1,5 @@
-make signoff of release 1.0
-===========================
+First make signoff of release 1.0
+=================================
 
 ``make -j4 signoff`` ran on a clean clone of commit 4803c30, on a new
 machine with an empty build folder and an empty HOME. It started at 06:24
@@ -280,7 +280,8 @@ passing:
   shift in ahead of STATUS bit 3; the combiner's 5 chains shift too;
 - flat timing: functional mode at SS setup +6.2 ps and hold +0.3 ps, at FF
   setup +202.9 ps and hold +3.1 ps; the new path from the combiner's
-  status flag to the synchronizer +762 ps at SS; engine-to-combiner paths
+  status flag to the synchronizer +641.4 ps at SS and +762.0 ps at FF in
+  the shift mode; engine-to-combiner paths
   setup +581.0 ps at SS, hold +0.3 ps at SS and +4.5 ps at FF;
 - targets: revision A's utilization, channels and SLVT shares (the
   combiner 1.8% of 23,177 cells), IR shares 1.76% and 1.21%.
@@ -308,3 +309,7 @@ Not run
 
 The hand-off views were not read back into a chip-level run. The tile's
 drc covers the windows that sign-off draws, not the whole die.
+
+A later ``make -j4 signoff`` from a clean checkout of commit bc25cba, which
+holds the fixes above, ran through revision B's tile in one invocation
+(runs record make_signoff_1_0).

@@ -17,7 +17,7 @@ sets STATUS.overflow.
 
 ![Tile, release 1.0](doc/images/zgemm_tile.png)
 
-The picture shows revision A's tile as the release run built it: the four
+The picture shows revision A's tile as the first release run built it: the four
 engines in the corners, the combiner at the south centre, the staging SRAMs
 at the north centre and the link strips along the west and east edges,
 under the M8 and M9 supply mesh.
@@ -25,30 +25,26 @@ under the M8 and M9 supply mesh.
 ## Release 1.0
 
 Every figure of this release comes from one `make -j4 signoff`, started
-from a clean checkout of commit `4803c30` on a new machine
-([release run](runs/make_signoff_release.rst)), unless its row names
-another run. It built both revisions of every level to GDS, ran the
-sign-off of every configuration and the project's own checks, and built
-the hand-off views. Revision B's tile stopped that make at its ECO. After
-two fixes to the ECO stage (commits `1872cf8` and `3519ebe`) and one to
-its sign-off configuration (commit `c3bde51`, the bump feed), it was
-built, signed off and checked by hand in the same build folder with the
-make targets that `make signoff` calls (commit `53d95d5`); its figures
-come from those runs. `make release`'s command, `signoff run --release`,
-then ran for every configuration on the same layouts. A second
-`make -j4 signoff` in the same build folder at commit `d09e22d`
-([repeat run](runs/make_signoff_repeat.rst)) rebuilt revision B's
-combiner and tile through make, with the same netlists and GDS, and gave
-the same verdicts in one invocation, apart from revision A's tile, whose
-sign-off ran beside the partitions' and failed on their missing reports
-(a fault of make signoff, fixed in commit `1779184`; the tile's run was
-repeated by hand).
+from a clean checkout of commit `bc25cba` with an empty build folder and
+an empty HOME ([release run](runs/make_signoff_1_0.rst)), unless its row
+names another run. In one invocation and without a step by hand it built
+both revisions of every level to GDS, ran the sign-off of every
+configuration and the project's own checks on both revisions, and built
+the hand-off views of both revisions (20:00 to 01:17, exit 0). Its
+sign-off figures equal those of the first release run at commit `4803c30`
+([first release run](runs/make_signoff_release.rst)), which stopped at
+revision B's tile ECO and finished that level by hand. `make release`'s
+command, `signoff run --release`, ran by hand on the release run's build
+for every configuration, and the tiles fail only on the open slew item. The
+bench gained cases for surviving mutants after the release run (commit
+`8883897`), and the function sign-off of every configuration ran again on
+them ([bench cases for surviving mutants](runs/bench_survivor_cases.rst)).
 
 | Level | Revision A | Revision B | `--release` (A / B) |
 |---|---|---|---|
 | `zgemm_engine` | **SIGNOFF PASS**, 28 checks | revision A's layout, unchanged | PASS |
 | `zgemm_combiner` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks, 23 cells added by ECO | PASS / PASS |
-| `zgemm_tile` | **SIGNOFF OPEN**, 29 checks pass, slew over 0.32 ns on 13 pins at SS | **SIGNOFF OPEN**, 29 checks pass, revision A's 13 slew pins (by hand, commit `c3bde51`) | FAIL / FAIL, on the open slew item alone |
+| `zgemm_tile` | **SIGNOFF OPEN**, 29 checks pass, slew over 0.32 ns on 13 pins at SS | **SIGNOFF OPEN**, 30 checks pass, revision A's 13 slew pins | FAIL / FAIL, on the open slew item alone |
 
 The engine and the combiner are signed off in both revisions. **The tile is
 not signed off** in either revision. Revision A's tile passes setup (+6.7
@@ -68,9 +64,10 @@ stand in signoff/pending for it too.
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Throughput | 56 cycles an element | 56 cycles | 56 cycles | bench run `workload` in each tile sign-off |
-| Element latency | 16 cycles at most | 15 cycles | 15 cycles | `scripts/check_latency.tcl` (revision A); revision B adds no pipeline stage |
+| Element latency | 16 cycles at most | 15 cycles | 15 cycles | `scripts/check_latency.tcl` (revision B by hand on its RTL, commit `bc25cba`) |
 | Results | bit exact to the model | 12 of 12 bench runs pass | 12 of 12 bench runs pass with revision B | tile sign-off, bench |
 | Mutants caught, tile | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 | 30 of 30, 15 of 20 | tile sign-off, mutants |
+| Mutants caught, combiner | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; 30 of 30, 19 of 20 on the cases of commit `8883897` | 29 of 30, 19 of 20; 30 of 30, 20 of 20 on those cases | combiner sign-off, mutants; [bench cases for surviving mutants](runs/bench_survivor_cases.rst) |
 | Coverage, tile | 90% of lines and branches | 99.4% and 99.1% | 99.4% and 99.1% | tile sign-off, coverage |
 | Setup and hold, engine | 0 ps at SS and FF | +3.7 ps setup, +3.1 ps hold | unchanged | engine sign-off |
 | Setup and hold, combiner | 0 ps at SS and FF | +3.0 ps setup, +4.4 ps hold | +2.7 ps setup, +4.3 ps hold | combiner sign-off |
@@ -81,8 +78,8 @@ stand in signoff/pending for it too.
 | Die | 64,300 um2 at most | 358.56 x 179.28 um, 64,283 um2 | the same, frozen | tile sign-off, goals |
 | Utilization | engine 54%, combiner 46% | 54.9% and 47.9% routed | the same | `scripts/check_targets.tcl --stage final` |
 | Channels between partitions | 12 um at most | 11.86 to 11.90 um | the same | `scripts/check_targets.tcl --stage final` |
-| SLVT share | 28% at most | 1.9% engine, 1.8% combiner, 2.2% tile | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`, by hand) |
-| IR-drop shares | 2.5% through the levels | engine and tile 1.76%, combiner and tile 1.21% | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`, by hand) |
+| SLVT share | 28% at most | 1.9% engine, 1.8% combiner, 2.2% tile | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`) |
+| IR-drop shares | 2.5% through the levels | engine and tile 1.76%, combiner and tile 1.21% | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`) |
 | Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.14%, tile 1.07% VDD and 0.87% VSS fed at the bump sites | combiner 0.14%, tile 1.07% VDD and 0.87% VSS at the bump sites | each level's sign-off, ir |
 | Power at TT on the workload | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW, combiner 9.9 mW, tile 129.2 mW in all | combiner 9.9 mW, tile 129.2 mW | each level's sign-off, power |
 | DRC, LVS | no error beyond a stock block's | clean at every level (the tile's drc on the windows that sign-off draws) | clean in the combiner and the tile (the tile's drc on the windows that sign-off draws) | each level's sign-off |
@@ -99,23 +96,11 @@ notes are in [doc/integration.rst](doc/integration.rst).
 - The tile is not signed off in either revision: 13 slew pins at SS
   remain on link crossings (see the release section and
   [signoff/pending](signoff/pending)).
-- `make signoff` has not yet run from a clean checkout through revision
-  B's tile in one invocation; the repeat run did so on the release run's
-  build. In the release run revision B's tile ECO stopped: revision A's final
-  database comes from the slew stage, whose route keeps guides only on the
-  344 nets it routed, and the incremental global route gives new guides
-  only to nets whose pins moved, so 8 nets that run under the new cells
-  reached the router with neither wires nor guides and lost their wires
-  (FLW-0182). The stage now gives such nets guides over their old wires,
-  and its retry loop, which also started again after any failure and
-  ended without an error after a failed last attempt, now fails. Revision
-  B's tile configuration also lacked the bump feed, so its IR-drop check
-  would have fed the grid at every M9 supply pin; both configurations now
-  include signoff/zgemm_tile.bumps.toml. On built layouts, make
-  signoff ran the tile's sign-off beside the partitions' and lost a failing
-  run's exit status; both are fixed (commit `1779184`) but not yet run
-  through make. Revision B's GDS streams kept their date headers until
-  commit `78ec0c5`.
+- The engine's synthesized netlist names some wires after the source
+  file's path, which holds the checkout's folder, so the engine's GDS
+  from two checkouts in different folders differs in bytes though not in
+  size or in any sign-off figure. The tile's GDS, which holds the
+  engine's, differs in the same way.
 - The flow's own timing reports of revision B's tile (the ECO report, the
   shift-mode report and the hand-off Liberty views) do not find the five
   new synchronizer nets and cells in the parasitics file (STA-1650), since
@@ -130,22 +115,27 @@ notes are in [doc/integration.rst](doc/integration.rst).
   crossing's middle falls on a macro, a weaker driver than the repeater it
   follows.
 - The tile's drc covers the windows that sign-off draws, not the whole die.
-- Mutants survive in every configuration's draw while each run meets its
-  bars: engine 97 and 108, combiner 17, 24 and 107, revision B combiner 26
-  and 96, and the tile's control mutants 93, 97, 100, 101 and 102
-  ([release run](runs/make_signoff_release.rst) gives each change and what
-  is known of it). Combiner 17, 24 (revision B 26) and revision B's 96
-  show at the ports with stimuli that the release record gives, and the
-  bench has no case for them yet; engine 97 and 108 and combiner 107 can
-  never show there. A copy of the bench with a 0.5 ns core reset pulse,
-  made to probe those three, also failed once without any mutant (at
-  sweep offset 1), and that failure was not looked into.
+- Mutants survive in the draws while each run meets its bars: engine 97
+  and 108, combiner 107, and the tile's control mutants 93, 97, 100, 101
+  and 102. None can show at the ports: engine 97 and combiner 107 remove
+  a reset term from a register that is written again before it is read,
+  engine 108 makes the combiner add held terms between elements, after
+  every result and flag of the element is taken and before the next
+  element's first term clears the sum, and the tile's five were simulated with monitors, which give
+  the reason for each ([bench cases for surviving mutants](runs/bench_survivor_cases.rst)).
+  Tile mutant 97 delays op_ready by one cycle after a start, which only a
+  rule on op_ready's timing, absent from the specification, could catch.
+  Combiner 17 and 24 and revision B's 26 and 96, which survived in the
+  release run, are caught by bench cases added after it (commit
+  `8883897`), in function sign-off runs of every configuration on that
+  commit. A copy of the bench with a 0.5 ns core reset pulse, made to
+  probe engine 97 and 108 and combiner 107, also failed once without any
+  mutant (at sweep offset 1), and that failure was not looked into.
 - Flat timing keeps 0.3 ps of hold at SS in revision B and 0.5 ps in
   revision A, on engine-to-combiner paths.
-- The release run's own checks (scan shift, flat timing, targets,
-  latency, four-state) read revision A's layouts. Those that read layouts
-  ran by hand on revision B's with the new `own-checks-revb` target and
-  passed. The latency and four-state checks have not run on revision B.
+- `make signoff` runs the latency and four-state checks, which read the
+  RTL, on revision A's RTL only. On revision B's they ran by hand and
+  passed.
 - The partition views carry one clock-to-output value and no derate, the
   engine uses its whole 0.7% share of the drop, and the top grid's M6
   pitch was tuned against the flow's drop analysis.
@@ -178,7 +168,7 @@ sign-off. The picture script also needs ImageMagick's `convert`.
 | `make place` | Every level through global placement (the top needs the routed partitions' views) |
 | `make final` | Every level to GDS, with the partitions' LEF and Liberty views |
 | `make final-revb` | Revision B's combiner and tile, by ECO on revision A's routed layouts |
-| `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks on revision A and on revision B (`make own-checks-revb`) and the hand-off views. The release run took 5 h 17 min until it stopped at revision B's tile ECO, of which the tile's detailed route, ECO and slew stage took 45, 52 and 61 min; revision B's tile ECO and sign-off then took about 25 min each |
+| `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks on revision A and on revision B (`make own-checks-revb`) and the hand-off views. The release run took 5 h 17 min, of which the tile's detailed route, closure ECO and slew stage took 47, 58 and 56 min, and revision B's tile ECO and sign-off 21 and 26 min |
 | `make own-checks-revb` | Scan shift, flat timing and the targets with the IR shares on revision B's layouts, beside revision A's engine (part of `make signoff`) |
 | `make release` | `signoff run --release` of every configuration on the layouts that `make signoff` built, each into build/release/NAME |
 | `make handoff` | The hand-off views of every level of both revisions in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain table, SDC by mode |
