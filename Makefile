@@ -10,7 +10,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/Makefile NUM_CORES=$(NUM_CORES)
 
 # Continuous integration: every step runs, and the count of passed and
 # failed steps closes the output
-CI_STEPS = model cases function checks flow-ci
+CI_STEPS = model cases function function-revb checks flow-ci
 test:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -86,11 +86,12 @@ final-revb: final revb-rtl
 	$(FLOW) final-revb
 
 # Every level of both revisions signed off, then the project's own checks
-# on revision A's final layouts and those that read layouts on revision
-# B's, then the hand-off views. Under make -j3 the partitions build side by
-# side and their sign-off runs go beside the top's flow. Each level's tools
-# run at the thread count its signed-off layout was routed with, since a
-# detailed route repeats exactly only at a fixed count.
+# on revision A (the floorplan check of every level on its placed database,
+# and the checks of the final layouts and the RTL) and those that read
+# layouts on revision B's, then the hand-off views. Under make -j3 the
+# partitions build side by side and their sign-off runs go beside the top's
+# flow. Each level's tools run at the thread count its signed-off layout was
+# routed with, since a detailed route repeats exactly only at a fixed count.
 SIGNOFF_CONFIGS = zgemm_engine zgemm_combiner zgemm_tile zgemm_combiner_revb zgemm_tile_revb
 PINNED = THREADS_zgemm_engine=7 THREADS_zgemm_combiner=7 THREADS_zgemm_tile=12 \
 	THREADS_revb_zgemm_combiner=4 THREADS_revb_zgemm_tile=12 \
@@ -111,6 +112,8 @@ signoff: views revb-rtl
 	    echo "signoff $$config: exit $$rc: $$(tail -1 build/logs/signoff_$$config.log 2>/dev/null)"; \
 	    test "$$rc" = 0 || failed=1; \
 	done; \
+	echo "own check: floorplan of every level"; \
+	$(FLOW) -k $(PINNED) $(addprefix check-,zgemm_engine zgemm_combiner zgemm_tile) || { echo "own check failed: floorplan"; failed=1; }; \
 	for check in check_scan.tcl check_flat_timing.tcl "check_targets.tcl --stage final" check_latency.tcl check_four_state.tcl; do \
 	    echo "own check: $$check"; \
 	    tclsh scripts/$$check || { echo "own check failed: $$check"; failed=1; }; \

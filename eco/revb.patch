@@ -157,7 +157,7 @@
  
 --- a/rtl/cfg_regs.v
 +++ b/rtl/cfg_regs.v
-@@ -18,17 +18,19 @@
+@@ -18,11 +18,12 @@
      output reg         core_reset_seen,
      input  wire        start_ack,
      input  wire        busy,
@@ -173,6 +173,7 @@
  
      wire        core_out_of_reset;
      wire        core_in_reset;
+@@ -30,6 +31,7 @@
      wire        start_ack_seen;
      wire        busy_seen;
      wire        refused_seen;
@@ -180,7 +181,7 @@
      wire        access;
      wire        job_selected;
      wire        start_selected;
-@@ -72,6 +74,12 @@
+@@ -83,6 +85,12 @@
          .data_out (refused_seen)
      );
  
@@ -193,7 +194,7 @@
      // Register the reset flag that the core waits for
      always @(posedge clk_cfg) begin
          core_reset_seen <= core_in_reset;
-@@ -121,11 +129,11 @@
+@@ -142,11 +150,11 @@
          end
      end
  
@@ -202,8 +203,8 @@
      always @(*) begin
          case (cfg_addr)
              8'h00: read_value = {7'd0, job};
--            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_in_reset, busy_seen};
-+            8'h02: read_value = {28'd0, overflow_seen, refused_seen, core_in_reset, busy_seen};
+-            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_seen};
++            8'h02: read_value = {28'd0, overflow_seen, refused_seen, core_reset_cfg, busy_seen};
              default: read_value = 32'd0;
          endcase
      end

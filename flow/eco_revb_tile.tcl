@@ -98,97 +98,67 @@ puts "eco: u_combiner takes the revision B abstract $combiner_lef"
 
 start_incremental_route
 
-# Find the read of STATUS bit 2, whose structure bit 3 takes over. Every
-# flop of revision A holds its register's value and drives only QN, so a
-# QN net carries the complement. Bit 2 reads
-#   NOR2(not_read, OA21(job_n[2], job_off, NAND2(refused_seen, cfg_addr[1])))
-# where not_read is low for a read of 0x00 or 0x02 and job_off is high
-# unless JOB is addressed outside a core reset.
-set read_bit2 [driver_of [pin_net {u_cfg_regs/cfg_rdata[2]$_SDFF_PN0_} D]]
-require {[string match NOR2x* [master_of $read_bit2]]} "STATUS bit 2 is read by [master_of $read_bit2]"
-set job2_n [pin_net {u_cfg_regs/job[2]$_SDFFE_PN0P_} QN]
-set not_read ""
-set read_terms ""
-dict for {pin net} [inputs_of $read_bit2] {
-    set source [driver_of $net]
-    if {[string match OA21x* [master_of $source]] && [[$source findITerm A1] getNet] eq $job2_n} {
-        set read_terms $source
-    } else {
-        set not_read $net
+# Take a register port input after its port buffer
+proc port_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    require {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} "no port $name"
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
     }
-}
-require {$read_terms ne "" && $not_read ne ""} "no OA21 with job\[2\] in the read of STATUS bit 2"
-set job_off [[$read_terms findITerm A2] getNet]
-set refused_read [driver_of [[$read_terms findITerm B] getNet]]
-require {[string match NAND2x* [master_of $refused_read]]} "refused is read by [master_of $refused_read]"
-set refused_seen_n [pin_net {u_cfg_regs/u_refused_sync/stage2$_DFF_P_} QN]
-set address1 ""
-dict for {pin net} [inputs_of $refused_read] {
-    set source [driver_of $net]
-    if {!([string match INV* [master_of $source]] && [[$source findITerm A] getNet] eq $refused_seen_n)} {
-        set address1 $net
+    if {[llength $loads] == 1 && [string match BUF* [master_of [lindex $loads 0]]]} {
+        return [[[lindex $loads 0] findITerm Y] getNet]
     }
+    return $net
 }
-require {$address1 ne ""} "no cfg_addr\[1\] at the read of refused"
 
-# Take cfg_addr[1] inverted from the gate that forms job_off
-set job_select [driver_of $job_off]
-require {[string match NAND2x* [master_of $job_select]]} "job_off comes from [master_of $job_select]"
-set address1_n ""
-dict for {pin net} [inputs_of $job_select] {
-    set source [driver_of $net]
-    if {[string match INV* [master_of $source]] && [[$source findITerm A] getNet] eq $address1} {
-        set address1_n $net
-    }
-}
-require {$address1_n ne ""} "job_off does not take cfg_addr\[1\] through an inverter"
-
-# Find the read of bit 3, which revision A gives JOB bit 3 alone:
-# NOR2(job_n[3], OR2(job_off, not_read))
-set read_bit3 [driver_of [pin_net {u_cfg_regs/cfg_rdata[3]$_SDFF_PN0_} D]]
-require {[string match NOR2x* [master_of $read_bit3]]} "STATUS bit 3 is read by [master_of $read_bit3]"
-set job3_n [pin_net {u_cfg_regs/job[3]$_SDFFE_PN0P_} QN]
-set job3_pin ""
-set off_pin ""
-dict for {pin net} [inputs_of $read_bit3] {
-    if {$net eq $job3_n} {
-        set job3_pin $pin
-    } else {
-        set off_pin $pin
-        set job_or_idle [driver_of $net]
-    }
-}
-require {$job3_pin ne "" && $off_pin ne ""} "the read of bit 3 does not take job\[3\]"
-require {[string match OR2x* [master_of $job_or_idle]] &&
-    [lsort [dict values [inputs_of $job_or_idle]]] eq [lsort [list $job_off $not_read]]} "bit 3 is not gated by job_off and not_read"
-
-# Synchronize the combiner's flag into clk_cfg, as busy and refused are
+# Synchronize the combiner's flag into clk_cfg, as busy and refused are.
+# Every flop of revision A drives only QN, and so do the new ones.
 set status_overflow [add_net status_overflow]
 [$combiner findITerm status_overflow] connect $status_overflow
 set stage1_n [add_net u_cfg_regs/u_overflow_sync/stage1_n]
 set stage1 [add_net u_cfg_regs/u_overflow_sync/stage1]
 set overflow_seen_n [add_net u_cfg_regs/overflow_seen_n]
+set overflow_seen [add_net u_cfg_regs/overflow_seen]
 set flops [list \
     [add_cell u_cfg_regs/u_overflow_sync/stage1\$_DFF_P_ SDFHx1_ASAP7_75t_R [list D $status_overflow QN $stage1_n]] \
     [add_cell u_cfg_regs/u_overflow_sync/stage2\$_DFF_P_ SDFHx1_ASAP7_75t_R [list D $stage1 QN $overflow_seen_n]]]
 add_cell u_cfg_regs/u_overflow_sync/eco_stage1 INVx1_ASAP7_75t_R [list A $stage1_n Y $stage1]
+add_cell u_cfg_regs/eco_overflow_seen INVx1_ASAP7_75t_R [list A $overflow_seen_n Y $overflow_seen]
 
-# Read overflow_seen at 0x02 in bit 3:
-#   NOR2(not_read, OA22(job_n[3], job_off, overflow_seen_n, cfg_addr_n[1]))
-set read_terms3 [add_net u_cfg_regs/read_terms_3]
-add_cell u_cfg_regs/eco_read_terms_3 OA22x2_ASAP7_75t_R [list A1 $job3_n A2 $job_off \
-    B1 $overflow_seen_n B2 $address1_n Y $read_terms3]
-foreach pin [list $job3_pin $off_pin] {
-    [$read_bit3 findITerm $pin] disconnect
-}
-[$read_bit3 findITerm $job3_pin] connect $not_read
-[$read_bit3 findITerm $off_pin] connect $read_terms3
-puts "eco: [$read_bit3 getName] reads [$not_read getName] and [$read_terms3 getName]"
+# Read overflow_seen in STATUS bit 3. A STATUS read never waits, so
+# cfg_rdata takes it when cfg_req is high, cfg_ack low, cfg_write low and
+# cfg_addr is 0x02. Revision A's read of bit 3 gives JOB bit 3 alone and
+# 0 at 0x02, so the new term is added to it:
+#   D = revision A's D | (overflow_seen & cfg_req & !cfg_ack & cfg_addr == 0x02)
+set reference [cell {u_cfg_regs/cfg_rdata[3]$_SDFF_PN0_}]
+set read_bit3 [pin_net {u_cfg_regs/cfg_rdata[3]$_SDFF_PN0_} D]
+set ack_n [pin_net {u_cfg_regs/cfg_ack$_SDFF_PN0_} QN]
+set address [lmap bit {0 1 2 3 4 5 6 7} {port_input "cfg_addr\[$bit\]"}]
+set high_bits [add_net u_cfg_regs/eco_status_high]
+set low_bits [add_net u_cfg_regs/eco_status_low]
+set status_terms [add_net u_cfg_regs/eco_status_terms]
+set status_address [add_net u_cfg_regs/eco_status_address]
+set read_value3 [add_net u_cfg_regs/eco_read_value_3]
+add_cell u_cfg_regs/eco_status_high OR4x1_ASAP7_75t_R [list A [lindex $address 7] B [lindex $address 6] \
+    C [lindex $address 5] D [lindex $address 4] Y $high_bits]
+add_cell u_cfg_regs/eco_status_low OR4x1_ASAP7_75t_R [list A [lindex $address 3] B [lindex $address 2] \
+    C [lindex $address 0] D [port_input cfg_write] Y $low_bits]
+add_cell u_cfg_regs/eco_status_address NOR2x1_ASAP7_75t_R [list A $high_bits B $low_bits Y $status_address]
+add_cell u_cfg_regs/eco_status_terms AND4x1_ASAP7_75t_R [list A [lindex $address 1] B [port_input cfg_req] \
+    C $ack_n D $overflow_seen Y $status_terms]
+add_cell u_cfg_regs/eco_read_value_3 AO21x1_ASAP7_75t_R [list A1 $status_terms A2 $status_address \
+    B $read_bit3 Y $read_value3]
+[$reference findITerm D] disconnect
+[$reference findITerm D] connect $read_value3
+puts "eco: [$reference getName] reads [$read_value3 getName], which adds overflow_seen at 0x02 to [$read_bit3 getName]"
 
 # Put the new cells beside the flop of STATUS bit 3, which gives the
 # synchronizer its clock leaf and its place in the clk_cfg chain. Every
 # other cell stays where it is.
-set reference [cell {u_cfg_regs/cfg_rdata[3]$_SDFF_PN0_}]
 proc clock_source {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {

@@ -26,6 +26,7 @@ module cfg_regs (
 
     wire        core_out_of_reset;
     wire        core_in_reset;
+    wire        core_reset_cfg;
     wire        start_ack_seen;
     wire        busy_seen;
     wire        refused_seen;
@@ -52,6 +53,16 @@ module cfg_regs (
     );
 
     assign core_in_reset = !core_out_of_reset;
+
+    // Decode and read a copy of core_in_reset that changes only at clk_cfg
+    // edges, since core_in_reset rises as soon as rst_core_n falls. The copy
+    // also clears two edges after core_in_reset, when the synchronizers
+    // from the core no longer hold a value sampled before the core reset.
+    synchronizer u_core_reset_cfg_sync (
+        .clk      (clk_cfg),
+        .data_in  (core_in_reset),
+        .data_out (core_reset_cfg)
+    );
 
     // Synchronize the core's handshake and status
     synchronizer u_start_ack_sync (
@@ -85,13 +96,13 @@ module cfg_regs (
 
     // Hold JOB and START while the core is in reset, and a start until the
     // core has taken it
-    assign held_in_reset = (job_selected | start_selected) & core_in_reset;
+    assign held_in_reset = (job_selected | start_selected) & core_reset_cfg;
     assign start_waiting = start_write & !(start_req & start_ack_seen);
     assign ack_next = access & !held_in_reset & !start_waiting;
     assign start_done = ack_next & start_write;
 
     // Arm a start only after the core has dropped the last acknowledge
-    assign start_arm = rst_n & access & start_write & !core_in_reset & !start_armed & !start_ack_seen;
+    assign start_arm = rst_n & access & start_write & !core_reset_cfg & !start_armed & !start_ack_seen;
 
     // Copy the job into the snapshot a cycle ahead of the request
     always @(posedge clk_cfg) begin
@@ -125,7 +136,7 @@ module cfg_regs (
     always @(*) begin
         case (cfg_addr)
             8'h00: read_value = {7'd0, job};
-            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_in_reset, busy_seen};
+            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_seen};
             default: read_value = 32'd0;
         endcase
     end

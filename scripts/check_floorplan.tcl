@@ -107,12 +107,10 @@ if {![dict exists $targets $level]} {
 }
 set target [dict get $targets $level]
 
-# Settings
+# Settings. The specified utilization is measured below, since the flow's
+# CORE_UTILIZATION sizes the core before the partition's macros and repair
+# buffers are counted.
 set utilization_target [dict get $target utilization]
-if {$utilization_target ne ""} {
-    result [expr {$::env(CORE_UTILIZATION) == $utilization_target}] \
-        "setting CORE_UTILIZATION $::env(CORE_UTILIZATION), specified $utilization_target%"
-}
 result [expr {$::env(MAX_ROUTING_LAYER) eq [dict get $target max_layer]}] \
     "setting MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), specified [dict get $target max_layer]"
 result [expr {$::env(MIN_ROUTING_LAYER) eq "M2"}] "setting MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER)"
@@ -234,8 +232,9 @@ switch $level {
         set gap_ok 1
         foreach inst $files {
             set box [$inst getBBox]
-            # The flow lowers each file onto the M4 track grid, by less than a pitch
-            if {![upright $inst] || [$core yMax] - [$box yMax] >= round(0.048 * $dbu) || [$box yMax] > [$core yMax]} {
+            # The flow lowers each file onto a line of the global router's
+            # cells, by less than their 4.56 um step
+            if {![upright $inst] || [$core yMax] - [$box yMax] >= round(4.56 * $dbu) || [$box yMax] > [$core yMax]} {
                 set row_ok 0
             }
             # Nothing but cells within 7.5 um in front of the pin edge
