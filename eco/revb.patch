@@ -194,7 +194,7 @@
      // Register the reset flag that the core waits for
      always @(posedge clk_cfg) begin
          core_reset_seen <= core_in_reset;
-@@ -142,11 +150,11 @@
+@@ -132,11 +140,11 @@
          end
      end
  
