@@ -181,7 +181,7 @@
      wire        access;
      wire        job_selected;
      wire        start_selected;
-@@ -83,6 +85,12 @@
+@@ -89,6 +91,12 @@
          .data_out (refused_seen)
      );
  
@@ -194,17 +194,17 @@
      // Register the reset flag that the core waits for
      always @(posedge clk_cfg) begin
          core_reset_seen <= core_in_reset;
-@@ -132,11 +140,11 @@
-         end
-     end
+@@ -169,11 +177,11 @@
+     // Show a start that waits to be taken again as busy once the reset ends
+     assign busy_read = busy_seen | (retake & !core_reset_cfg);
  
 -    // Read back; bit 3 of STATUS is reserved for the overflow flag
 +    // Read back
      always @(*) begin
          case (cfg_addr)
              8'h00: read_value = {7'd0, job};
--            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_seen};
-+            8'h02: read_value = {28'd0, overflow_seen, refused_seen, core_reset_cfg, busy_seen};
+-            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_read};
++            8'h02: read_value = {28'd0, overflow_seen, refused_seen, core_reset_cfg, busy_read};
              default: read_value = 32'd0;
          endcase
      end

@@ -39,9 +39,15 @@ module cfg_regs (
     wire        ack_next;
     wire        start_arm;
     wire        start_done;
+    wire        retake_done;
+    wire        busy_read;
 
     reg  [24:0] job;
     reg         start_armed;
+    reg         start_held;
+    reg         held_first;
+    reg         held_second;
+    reg         retake;
     reg  [31:0] read_value;
 
     // Stretch even a short core reset to two clk_cfg edges
@@ -97,12 +103,12 @@ module cfg_regs (
     // Hold JOB and START while the core is in reset, and a start until the
     // core has taken it
     assign held_in_reset = (job_selected | start_selected) & core_reset_cfg;
-    assign start_waiting = start_write & !(start_req & start_ack_seen);
+    assign start_waiting = start_write & !(start_armed & start_req & start_ack_seen);
     assign ack_next = access & !held_in_reset & !start_waiting;
     assign start_done = ack_next & start_write;
 
     // Arm a start only after the core has dropped the last acknowledge
-    assign start_arm = rst_n & access & start_write & !core_reset_cfg & !start_armed & !start_ack_seen;
+    assign start_arm = rst_n & access & start_write & !core_reset_cfg & !start_armed & !start_held & !start_ack_seen;
 
     // Copy the job into the snapshot a cycle ahead of the request
     always @(posedge clk_cfg) begin
@@ -128,15 +134,46 @@ module cfg_regs (
             else if (start_done)
                 start_armed <= 1'b0;
 
-            start_req <= start_armed & !start_done;
+            start_req <= start_armed | start_held;
         end
     end
+
+    // Hold the request for two cycles after a start's acknowledge. A core
+    // reset that fell before the acknowledge shows in core_reset_cfg within
+    // them, and the core has then dropped the start, so the request stays
+    // until the core takes the start again after the reset.
+    assign retake_done = retake & !core_reset_cfg & start_ack_seen & (busy_seen | refused_seen);
+
+    always @(posedge clk_cfg) begin
+        if (!rst_n) begin
+            start_held <= 1'b0;
+            held_first <= 1'b0;
+            held_second <= 1'b0;
+            retake <= 1'b0;
+        end else begin
+            held_first <= start_done;
+            held_second <= held_first;
+
+            if (start_done)
+                start_held <= 1'b1;
+            else if (retake_done || (held_second && !core_reset_cfg && !retake))
+                start_held <= 1'b0;
+
+            if ((held_first || held_second) && core_reset_cfg)
+                retake <= 1'b1;
+            else if (retake_done)
+                retake <= 1'b0;
+        end
+    end
+
+    // Show a start that waits to be taken again as busy once the reset ends
+    assign busy_read = busy_seen | (retake & !core_reset_cfg);
 
     // Read back; bit 3 of STATUS is reserved for the overflow flag
     always @(*) begin
         case (cfg_addr)
             8'h00: read_value = {7'd0, job};
-            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_seen};
+            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_read};
             default: read_value = 32'd0;
         endcase
     end
