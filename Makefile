@@ -50,9 +50,11 @@ checks:
 	tclsh scripts/check_four_state.tcl
 	tclsh scripts/check_plane_reads.tcl
 
-# Combiner through global placement, floorplan checks and early sign-off of every level
+# Combiner through global placement, floorplan checks and early sign-off of
+# every level, then the register file's core reset decode in the top's netlist
 flow-ci:
 	$(FLOW) ci
+	python3 scripts/check_reset_decode.py build/flow/zgemm_tile/1_synth.v
 
 # Every level through global placement
 place:
@@ -112,6 +114,8 @@ signoff: views revb-rtl
 	    echo "signoff $$config: exit $$rc: $$(tail -1 build/logs/signoff_$$config.log 2>/dev/null)"; \
 	    test "$$rc" = 0 || failed=1; \
 	done; \
+	echo "own check: core reset decode"; \
+	python3 scripts/check_reset_decode.py build/flow/zgemm_tile/1_synth.v || { echo "own check failed: core reset decode"; failed=1; }; \
 	echo "own check: floorplan of every level"; \
 	$(FLOW) -k $(PINNED) $(addprefix check-,zgemm_engine zgemm_combiner zgemm_tile) || { echo "own check failed: floorplan"; failed=1; }; \
 	for check in check_scan.tcl check_flat_timing.tcl "check_targets.tcl --stage final" check_latency.tcl check_four_state.tcl; do \

@@ -91,7 +91,8 @@ Review of the plan
      - passed
    * - 7
      - R = 128 and C = 1 with rows held sends 64 beats for every element and
-       runs at 64 cycles an element.
+       runs at 70 cycles an element (ZGEMM tile specification, section
+       Schedule and throughput).
      - medium
      - JOB.hold_columns holds the columns instead. The tile keeps 56 cycles
        whenever each held vector serves at least two elements.
@@ -414,3 +415,86 @@ and the changed plan alone.
      - Added.
      - runs/grt_m6_transition_layer.rst
      - passed
+
+
+Review of the register file and the sign-off configuration
+==========================================================
+
+The register file's handling of a core reset was reviewed from the ZGEMM
+tile interface, sections Where requests meet and Resets, and the sign-off
+configuration from the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 16 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - 1
+     - A START with R = C = P = 1 is taken by the core, and a core reset of
+       401 ps falls after the take and before the next clk_cfg edge F. The
+       start acknowledge synchronizer has no reset, so when core_in_reset
+       clears at F + 2 it still delivers the acknowledge sampled at F. The
+       write is acknowledged at F + 3, the request falls, and the core,
+       which dropped the take in its reset, never runs the job. A refused
+       shape is acknowledged the same way and leaves STATUS.refused at 0.
+     - high
+     - The register file trusts the core's synchronized values only through
+       a two-flop copy of core_in_reset, which clears two clk_cfg edges after
+       core_in_reset, once those synchronizers hold values sampled after the
+       reset. The copy sees a reset two edges late, so the start request
+       stays up for two cycles after each acknowledge, and a start whose
+       acknowledge followed a reset is requested again and taken after it.
+     - bench run reset_core (short core resets between the take and the
+       acknowledge of an accepted and a refused START, swept over the
+       clk_core cycle before the next clk_cfg edges)
+     - planned
+   * - 2
+     - A JOB write is acknowledged, or a START is armed, at a clk_cfg edge
+       within whose setup and hold window rst_core_n falls. core_in_reset
+       rises at once and, as data, enables the 25 JOB flops, cfg_ack,
+       cfg_rdata, the 25 snapshot flops and start_armed, which see the change
+       at different times. JOB can then be taken as written while part of it
+       is old, or a START can wait out the reset and run with a snapshot of
+       old and new bits. No zero-delay simulation shows it.
+     - high
+     - The decode and the STATUS read take the two-flop copy of
+       core_in_reset, which changes only at clk_cfg edges. The interface
+       gives the edges at which JOB and START accesses now wait. The one
+       clk_cfg flop that still samples core_in_reset is core_reset_seen,
+       which feeds only the core's two-flop synchronizer.
+     - the synthesized register file's structure (no decode flop has
+       core_in_reset in its fan-in), the tile sign-off's crossings check,
+       and the bench's register port monitor of the new edges
+     - planned
+   * - 3
+     - The tile's pending rows named the whole electrical check, so a new
+       capacitance or fanout miss would still give SIGNOFF OPEN.
+     - medium
+     - The rows name the slew items alone and the pins that fail.
+     - the tile sign-off's electrical check
+     - planned
+   * - 4
+     - The floorplan check ran for the combiner alone. The engine's would
+       have failed on a rule that held CORE_UTILIZATION at 54, where the flow
+       sets 51 to reach a measured 54%, and on a register file row tolerance
+       of one M4 pitch, where the flow lowers the files onto the global
+       router's 4.56 um grid. The tile's check ran nowhere.
+     - medium
+     - make signoff runs the floorplan check of every level on its placed
+       database. The engine is held to its measured utilization, and the row
+       rule allows the grid step. A register file lowered by 5 um fails the
+       check.
+     - make signoff, floorplan check of every level
+     - planned
+   * - 5
+     - Revision B's function sign-off ran only in make signoff, so a landing
+       that broke revision B's patch was first seen there.
+     - low
+     - make test runs make function-revb.
+     - make test
+     - planned

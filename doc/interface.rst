@@ -119,12 +119,16 @@ rise of cfg_req until that edge. cfg_ack is 1 for exactly one cycle for each
 transfer, and cfg_rdata is valid in that cycle (0 for a write). Outside that
 cycle cfg_rdata has no meaning.
 
-You may keep cfg_req at 1 and present the next request in the cycle after the
-acknowledge. The register file acknowledges at most every second cycle. A
-request is acknowledged in the cycle after cfg_req is first seen, unless it
-has to wait. Requests to JOB and START can wait, as the table in Where
-requests meet gives. The port serves one request at a time, so a waiting request holds off
+cfg_ack rises at the first clk_cfg edge that samples cfg_req at 1, unless the
+request has to wait, and the transfer is at the next edge. A request is
+acknowledged at the edge at which cfg_ack rises. For a read, cfg_rdata is
+loaded at that edge with the value that the register holds just before it.
+Requests to JOB and START can wait, as the table in Where requests meet
+gives. The port serves one request at a time, so a waiting request holds off
 every later one.
+
+You may keep cfg_req at 1 and present the next request in the cycle after the
+acknowledge. The register file acknowledges at most every second cycle.
 
 Register map
 ------------
@@ -166,15 +170,30 @@ A write to STATUS is ignored and acknowledged. A write to START with bit 0 at
    =====  ==============  ========================
 
 busy and refused are set in the core and reach STATUS through two-flop
-synchronizers, so they follow the core a few clk_cfg cycles late. From the
+synchronizers. Counted from the clk_core edge at which the core changes them,
+a STATUS read acknowledged at the first or second clk_cfg edge after it
+returns the previous value, a read at the third edge returns either value,
+and every read from the fourth edge returns the new value. From the
 acknowledge of a START on, STATUS shows that start. busy reads 1 until the
 job's last result has been taken, and then returns to 0. A refused start
 leaves busy at 0 and sets refused, which stays 1 until the next start is
-taken. A core reset clears busy and refused.
+taken. A core reset clears busy and refused at the first clk_core edge after
+rst_core_n falls.
 
-core_in_reset is set as soon as rst_core_n falls and cleared two clk_cfg edges
-after rst_core_n rises, so even a core reset shorter than a clk_cfg cycle is
-seen.
+core_in_reset reads a copy of the core reset that changes only at clk_cfg
+edges. It is set at the second clk_cfg edge after rst_core_n falls and
+cleared at the fourth edge after rst_core_n rises. Each of these edges can be
+one later where rst_core_n changes within the setup window of an edge. A
+STATUS read acknowledged from the third edge after the fall up to and
+including the fourth edge after the rise returns 1, so even a core reset
+shorter than a clk_cfg cycle is seen. The same copy holds JOB and START
+accesses. An access first sampled at the first or second edge after the fall
+is served as usual, a later one waits, and a waiting access is acknowledged
+from the fifth edge after the rise (Where requests meet gives the outcome).
+The copy clears two edges after the register file's synchronizer of
+rst_core_n, so once core_in_reset reads 0 the synchronizers from the core
+(start acknowledge, busy and refused) hold no value sampled before the core
+reset.
 
 Overflow status
 ---------------
@@ -183,10 +202,8 @@ In revision B, STATUS.overflow shows whether a sum of the last job left its
 120-bit range (ZGEMM tile specification, section Revision B provisions). The
 combiner sets a sticky flag at such an overflow and clears it when the next
 job's first element reaches it. The flag crosses into clk_cfg through a
-two-flop synchronizer without reset. Counted from the clk_core edge at which
-the combiner's flag changes, a STATUS read acknowledged at the first or
-second clk_cfg edge after it returns the previous value, a read at the third
-edge returns either value, and every later read returns the new value.
+two-flop synchronizer without reset, and reads follow a change of the
+combiner's flag by the same clk_cfg edges as they follow a change of busy.
 
 Unlike busy and refused, overflow does not follow a START at once. It keeps
 the previous job's value until the first element of the new job reaches the
@@ -229,8 +246,9 @@ that every result of the previous job has been taken at the port, and once
 the cfg domain has seen the core's last reset. The job then runs with the
 snapshot's values, and later writes to JOB affect only the next start. The
 write is acknowledged once the core has taken the start and core_in_reset is
-0. A further START is accepted only after the core has withdrawn the
-acknowledge of the previous one.
+0. A START with nothing to wait for is acknowledged at the fourth clk_cfg
+edge after the edge that first samples it. A further START is accepted only
+after the core has withdrawn the acknowledge of the previous one.
 
 A refused start is taken and acknowledged like any other. The core accepts no
 beat for it and sends no result.
@@ -248,7 +266,9 @@ Where requests meet
    * - START while a job runs
      - The write waits with cfg_ack at 0 until the job's last result has been
        taken, and is then taken and acknowledged. No other access is served
-       meanwhile, so you poll STATUS.busy before START.
+       meanwhile, so you poll STATUS.busy before START. A read of START and a
+       write with bit 0 at 0 are acknowledged at once, except while the core
+       is in reset.
    * - START while the core is in reset
      - The write waits until the core is out of reset and the cfg domain has
        seen the reset. The core then takes the start and the write is
@@ -256,6 +276,11 @@ Where requests meet
    * - core reset while a START waits
      - The running job is aborted. The waiting START is taken after the reset
        and runs with the values written, and the write is then acknowledged.
+       A START acknowledged at the first or second clk_cfg edge after
+       rst_core_n falls, before core_in_reset shows the reset, was taken by
+       the core before the reset. It is taken again after the reset and runs
+       with the values written, and STATUS.busy reads 1 for it in every read
+       that shows core_in_reset at 0.
    * - START before the core has withdrawn its last acknowledge
      - The write waits until the acknowledge is seen low, then proceeds as
        above.
@@ -263,12 +288,22 @@ Where requests meet
      - Acknowledged at once. It changes JOB for the next start and never the
        running job.
    * - JOB or START access while the core is in reset
-     - Waits until core_in_reset is 0. This holds for reads as well.
+     - An access first sampled from the third clk_cfg edge after rst_core_n
+       falls waits until core_in_reset reads 0, and is acknowledged from the
+       fifth edge after rst_core_n rises. This holds for reads as well. An
+       access first sampled at the first or second edge after the fall is
+       served as usual. A JOB write then completes whole, and a START copies
+       JOB, waits out the reset and is taken after it.
    * - cfg reset while a START waits
      - The write is abandoned without an acknowledge. If the core took the
-       start before the request fell, that job runs with the values written.
-       Otherwise no job starts. If no other job was running, STATUS.busy
-       tells you which after the reset.
+       start before the request fell, that job runs with the values written,
+       and otherwise it never runs. A START that you hold through the reset
+       (cfg_req at 1) is answered after the release as a new START, which
+       copies JOB as the reset left it (0). If you drop cfg_req during the
+       reset and no other job was running, STATUS.busy tells you after the
+       reset whether the abandoned start was taken. A cfg reset also abandons
+       a START that a core reset made the core take again, and that job never
+       runs.
    * - START after a cfg reset
      - Waits until the core's acknowledge of any abandoned start is seen low.
    * - cfg reset while a job runs
@@ -306,7 +341,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset, except that a transfer at the first clock edge of a
+reset can complete a result offered or a request acknowledged before the
+reset, as the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -316,15 +353,20 @@ behind it is in reset.
      - what you see
    * - rst_core_n alone
      - The running job is aborted and its remaining results are lost.
-       op_ready and res_valid are 0 during the reset, and op_ready stays 0
-       until the core takes the next start. STATUS.core_in_reset is 1, JOB and
-       START accesses wait, and a waiting START is taken after the reset. JOB
-       and the snapshot keep their values. The register port keeps working.
+       op_ready falls as soon as rst_core_n falls and stays 0 until the core
+       takes the next start. res_valid falls at the first clk_core edge after
+       rst_core_n falls, and a result transferred at that edge belongs to the
+       aborted job. STATUS.core_in_reset reads 1, and JOB and START accesses
+       wait, with the edges given under STATUS fields. A waiting START is
+       taken after the reset. JOB and the snapshot keep their values. The
+       register port keeps working.
    * - rst_cfg_n alone
-     - cfg_ack is 0 during the reset. JOB returns to 0 (R = C = P = 1, rows
-       held) and a waiting START is abandoned. The running job, the operand
-       stream and the result stream continue. STATUS shows the core's state
-       through synchronizers without reset.
+     - cfg_ack falls at the first clk_cfg edge after rst_cfg_n falls, and a
+       transfer at that edge completes a request that was acknowledged before
+       the reset. JOB returns to 0 (R = C = P = 1, rows held) and a waiting
+       START is abandoned. The running job, the operand stream and the result
+       stream continue. STATUS shows the core's state through synchronizers
+       without reset.
    * - either
      - The mesh link keeps forwarding, because its flops have no reset.
 
@@ -332,12 +374,14 @@ The first access after each reset is handled as follows:
 
 * After a core reset, an operand beat offered in the first clk_core cycle is
   not taken, because op_ready stays 0 until a start is taken. A result sink
-  that is ready sees no result. A JOB or START request in the first clk_cfg
-  cycle after rst_core_n rises waits until core_in_reset clears, and a STATUS
-  read in that cycle is answered.
+  that is ready sees no result. A JOB or START request in the first four
+  clk_cfg cycles after rst_core_n rises waits, and is acknowledged from the
+  fifth edge after the rise. A STATUS read in those cycles is answered at
+  once and shows core_in_reset at 1.
 * After a cfg reset, cfg_ack stays 0 until the synchronized reset is released
   two clk_cfg edges after rst_cfg_n rises. A request held across the release
-  is then answered by the usual rules. JOB reads 0, STATUS shows the core's
+  is then answered as a new request by the usual rules, so a held START
+  copies JOB as the reset left it. JOB reads 0, STATUS shows the core's
   state, and START waits as the table above gives.
 
 

@@ -177,9 +177,18 @@ element of depth 64 completes every 56 cycles, which at 0.937 ns is about
 19 million elements a second for each tile. This holds when every held vector
 serves at least two elements. With rows held, a row of C elements needs
 32·(1 + C) beats of stream against 56·C engine cycles, which fits for C of 2
-or more. With C = 1 every element needs two new vectors. Both slicers then
-read staging at once, which leaves the stream 6 beats in every 7 cycles, so
-such a job takes about 76 cycles an element. Hold the columns instead.
+or more. With C = 1 every element needs two new vectors, which are 64 beats.
+Each slicer starts a vector only at the end of its seven-cycle frame, so an
+element takes a whole number of frames in steady state, and the 64 beats
+need more than 9 frames even at one beat a cycle. In 10 frames (70 cycles)
+each slicer spends 56 cycles on its vector, and both slicers are busy for 42
+of them. In those 42 cycles the staging banks leave the stream 6 beats in
+every 7 cycles, and op_ready falls for one cycle in every 7. The other 28
+cycles take a beat each, which gives exactly the 64 beats, so such a job runs
+at 70 cycles an element. The same holds with columns held and R = 1. The
+reference model's timing plan applies the rate of 6 beats in 7 cycles to
+every beat of such a job, which bounds it at 76 cycles an element. Hold the
+columns instead.
 
 The stream runs faster than the engines (32 beats against 56 cycles a
 vector). Staging has four vector slots, so the stream can run ahead and hide
@@ -340,9 +349,16 @@ takes the start when it is idle, copies the snapshot into its own job
 registers and acknowledges. The cfg side acknowledges the write only after
 the core has taken it. A reset synchronizer on clk_cfg, driven by rst_core_n,
 gives the cfg domain a core-in-reset flag that even a short core reset sets.
-After a core reset the core takes no start until the cfg domain has returned,
-through a synchronizer, that it has seen the reset. Status bits and the
-start acknowledge cross through two-flop synchronizers without reset.
+The register file decodes and reads that flag only through a two-flop copy,
+because the flag rises as soon as rst_core_n falls. The copy clears two edges
+after the flag, once the synchronizers from the core hold no value sampled
+before the reset. It shows a reset two edges late, so the start request stays
+up for two cycles after the acknowledge, and a start whose acknowledge
+followed a reset that the copy had not yet shown is requested again and
+taken after the reset. After a core reset the core takes no start until the
+cfg domain has returned, through a synchronizer, that it has seen the reset.
+Status bits and the start acknowledge cross through two-flop synchronizers
+without reset.
 
 A reset of one domain alone has these effects on the tile's state. The
 port-level rules, and the first access after each reset, are given in the

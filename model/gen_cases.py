@@ -234,7 +234,10 @@ def stall_case(rng):
 
 
 def reset_core_case(rng):
-    return [random_job(rng, model.Job(2, 4, 1)), random_job(rng, model.Job(2, 2, 2))]
+    # a traffic job, then the accepted and the refused START that short core resets cross
+    return [random_job(rng, model.Job(2, 4, 1)), random_job(rng, model.Job(2, 2, 2)),
+            random_job(rng, model.Job(1, 2, 1)), random_job(rng, model.Job(1, 1, 1)),
+            (model.Job(16, 9, 2), None, None)]
 
 
 def reset_cfg_case(rng):

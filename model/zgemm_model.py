@@ -488,7 +488,9 @@ INPUT_ALLOWANCE = 3
 SLICE_ALLOWANCE = 15
 
 # While both slicers read staging, each bank's free cycles let the stream write only
-# 6 beats in every 7 cycles, which binds when every element needs two new vectors.
+# 6 beats in every 7 cycles. The plan applies that rate to every beat when each element
+# needs two new vectors, a bound of 76 cycles an element. The design runs such a job at
+# 70, because its slicers start on 7-cycle frames and both read for 42 of the 70 cycles.
 SHARED_BANK_BEATS = 6
 SHARED_BANK_CYCLES = 7
 

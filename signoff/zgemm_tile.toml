@@ -83,4 +83,4 @@ reason = "asynchronous reset input, asserted at once and released through the cl
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_cfg_regs.u_core_reset_sync.stage1", "u_cfg_regs.u_core_reset_sync.stage2", "u_reset_core.stage1", "u_reset_core.stage2"]
-reason = "asynchronous reset input, released through the clk_core reset synchronizer, and seen by clk_cfg through a reset synchronizer of its own (core_in_reset)"
+reason = "asynchronous reset input, released through the clk_core reset synchronizer, and seen by clk_cfg through a reset synchronizer of its own (core_in_reset), which the register file decodes only through a two-flop copy"

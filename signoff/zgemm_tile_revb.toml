@@ -92,15 +92,15 @@ reason = "asynchronous reset input, asserted at once and released through the cl
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_cfg_regs.u_core_reset_sync.stage1", "u_cfg_regs.u_core_reset_sync.stage2", "u_reset_core.stage1", "u_reset_core.stage2"]
-reason = "asynchronous reset input, released through the clk_core reset synchronizer, and seen by clk_cfg through a reset synchronizer of its own (core_in_reset)"
+reason = "asynchronous reset input, released through the clk_core reset synchronizer, and seen by clk_cfg through a reset synchronizer of its own (core_in_reset), which the register file decodes only through a two-flop copy"
 
 # The ECO starts from revision A's routed tile. Outline, pins, clock tree and
 # placement stay as they are, apart from the register file, which gains the
 # overflow synchronizer (two clk_cfg flops that join an existing clock leaf)
-# and a STATUS read input. The combiner keeps its place, and its new pin is
+# and a term in the read of STATUS bit 3. The combiner keeps its place, and its new pin is
 # checked in its own configuration.
 [frozen]
 start = "build/flow/zgemm_tile/6_final.odb"
 keep = ["outline", "pins", "pin_order", "clock_tree", "placement"]
 except = ["u_cfg_regs/*"]
-reason = "u_cfg_regs/*: the register file takes the combiner's status_overflow through a new synchronizer into STATUS bit 3, so its flops join the clk_cfg tree and its read logic is rebuilt in place"
+reason = "u_cfg_regs/*: the register file takes the combiner's status_overflow through a new synchronizer into STATUS bit 3, so its flops join the clk_cfg tree and the read of bit 3 gains a term decoded from the register port's inputs"

@@ -50,6 +50,23 @@ module zgemm_tile_tb;
   localparam int SAFE_PASSES = 16;
   localparam int OVERFLOW_SHOW_EDGES = 4;
   localparam int OVERFLOW_CLEAR_EDGES = 5;
+  localparam int CORE_PULSES = 4;
+  localparam int CFG_EDGES_KEPT = 8;
+  localparam real RESET_GUARD = 0.01;
+  localparam real NEVER = 1.0e12;
+  localparam real CFG_PERIOD = 2.0 * CFG_HALF_PERIOD;
+  localparam real CFG_MARGIN = 0.1;
+  localparam int TRAFFIC_JOB = 2;
+  localparam int ACCEPTED_JOB = 3;
+  localparam int REFUSED_JOB = 4;
+  localparam int SWEEP_EDGES = 5;
+  localparam int SWEEP_STEPS = 37;
+  localparam real SWEEP_FIRST = 0.015;
+  localparam real SWEEP_STEP = 0.025;
+  localparam real START_PULSE = 0.434;
+  localparam real CORE_TIE = 0.0005;
+  localparam real TIE_SHIFT = 0.002;
+  localparam int UNSEEN_EDGES = 2;
   localparam int STATUS_WORDS = 3 * MAX_JOBS;
 
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
@@ -181,10 +198,14 @@ module zgemm_tile_tb;
   int core_reset_falls;
   int core_falls_at_core_edge;
   bit [1:0] core_low_edges;
-  realtime core_rise_time;
+  realtime core_fall_at [CORE_PULSES];
+  realtime core_rise_at [CORE_PULSES];
+  int core_pulse;
   realtime cfg_rise_time;
   realtime cfg_edge_time [2];
-  bit core_sync_reset;
+  realtime cfg_edge_at [CFG_EDGES_KEPT];
+  bit core_reset_maybe;
+  bit core_reset_sure;
   bit cfg_sync_reset;
   bit cfg_ack_before;
   bit fill_unused_job_bits;
@@ -195,6 +216,18 @@ module zgemm_tile_tb;
   bit start_waiting;
   bit start_acknowledged;
   logic [31:0] start_read_data;
+
+  // START across a short core reset
+  realtime core_edge_time;
+  realtime start_request_time;
+  realtime core_release_time;
+  bit release_seen;
+  int sweep_waited;
+  int sweep_unseen;
+  int sweep_after_ack;
+  int sweep_ack_fewest;
+  int sweep_ack_most;
+  int sweep_skipped;
 
   // Revision and overflow status
   string revision;
@@ -580,6 +613,7 @@ module zgemm_tile_tb;
     forever begin
       @(posedge clk_core);
       core_cycle++;
+      core_edge_time = $realtime;
       check_core_edge();
       #(CORE_DRIVE);
       drive_core_inputs();
@@ -587,16 +621,46 @@ module zgemm_tile_tb;
   end
 
   // Register port checks
-  always @(posedge rst_core_n) core_rise_time = $realtime;
+  always @(negedge rst_core_n) begin
+    core_pulse = (core_pulse + 1) % CORE_PULSES;
+    core_fall_at[core_pulse] = $realtime;
+    core_rise_at[core_pulse] = NEVER;
+  end
+
+  always @(posedge rst_core_n)
+    if (core_rise_at[core_pulse] == NEVER) core_rise_at[core_pulse] = $realtime;
+
   always @(posedge rst_cfg_n) cfg_rise_time = $realtime;
 
+  function automatic bit core_low_between(realtime from, realtime to);
+    for (int i = 0; i < CORE_PULSES; i++)
+      if (core_fall_at[i] >= 0.0 && core_fall_at[i] <= to && core_rise_at[i] > from) return 1;
+    return 0;
+  endfunction
+
+  function automatic realtime cfg_edge_at_count(longint count);
+    if (count < 1) return -1.0;
+    return cfg_edge_at[count % CFG_EDGES_KEPT];
+  endfunction
+
+  // The register file's copy of the core reset is set at the second clk_cfg edge after rst_core_n
+  // falls and cleared at the fourth after it rises, and cfg_rdata and the decision to acknowledge
+  // take the copy from the edge before cfg_ack rises. An acknowledge seen at edge n therefore
+  // reflects rst_core_n between edges n - 5 and n - 3. A reset change within RESET_GUARD of an edge
+  // may be taken one edge later, so such a read is accepted either way.
   // A reset synchronizer clocked by clk_cfg asserts at once and releases at the second clk_cfg edge
-  // after its input rises. The acknowledge seen at an edge was decided at the edge before, so the
-  // checks below use the synchronizer states kept from that edge.
+  // after its input rises, and cfg_sync_reset keeps its state from the edge before.
   function automatic void check_cfg_edge();
     bit job_address;
+    logic in_reset;
 
+    cfg_edge_at[cfg_edge_count % CFG_EDGES_KEPT] = $realtime;
+    core_reset_maybe = core_low_between(cfg_edge_at_count(cfg_edge_count - 5) - RESET_GUARD,
+                                        cfg_edge_at_count(cfg_edge_count - 3) + RESET_GUARD);
+    core_reset_sure = core_low_between(cfg_edge_at_count(cfg_edge_count - 5) + RESET_GUARD,
+                                       cfg_edge_at_count(cfg_edge_count - 3) - RESET_GUARD);
     job_address = cfg_addr == ADDR_JOB || cfg_addr == ADDR_START;
+    in_reset = cfg_rdata[STATUS_CORE_IN_RESET];
     if (cfg_ack !== 1'b0) begin
       if (cfg_ack !== 1'b1)
         error("cfg_ack is unknown");
@@ -607,20 +671,20 @@ module zgemm_tile_tb;
           error("cfg_ack is high while the register port is in reset");
         if (!cfg_req && rst_cfg_n)
           error("cfg_ack without cfg_req");
-        if (cfg_req && job_address && core_sync_reset)
+        if (cfg_req && job_address && core_reset_sure)
           error($sformatf("access to register %h acknowledged while the core was in reset", cfg_addr));
         if (cfg_req && cfg_write && cfg_rdata !== '0)
           error($sformatf("cfg_rdata is %h on a write acknowledge", cfg_rdata));
-        if (cfg_req && !cfg_write && cfg_addr == ADDR_STATUS && cfg_rdata[STATUS_CORE_IN_RESET] !== core_sync_reset)
-          error($sformatf("STATUS.core_in_reset reads %b, the core reset gives %b", cfg_rdata[STATUS_CORE_IN_RESET],
-                          core_sync_reset));
+        if (cfg_req && !cfg_write && cfg_addr == ADDR_STATUS &&
+            !(in_reset === 1'b1 && core_reset_maybe || in_reset === 1'b0 && !core_reset_sure))
+          error($sformatf("STATUS.core_in_reset reads %b, the core reset gives %s", in_reset,
+                          core_reset_sure == core_reset_maybe ? $sformatf("%b", core_reset_sure) : "either"));
         if (cfg_req && rst_cfg_n) cfg_transfers++;
       end
     end
     cfg_ack_before = cfg_ack === 1'b1;
 
-    // synchronizer states at this edge
-    core_sync_reset = !rst_core_n || core_rise_time > cfg_edge_time[1];
+    // register port synchronizer state at this edge
     cfg_sync_reset = !rst_cfg_n || cfg_rise_time > cfg_edge_time[1];
     cfg_edge_time[1] = cfg_edge_time[0];
     cfg_edge_time[0] = $realtime;
@@ -1050,6 +1114,7 @@ module zgemm_tile_tb;
     abort_job();
     $display("rst_core_n low after beat %0d of vector %0d of job 0, beat %0d still offered",
              ABORT_BEAT % VECTOR_BEATS - 1, ABORT_BEAT / VECTOR_BEATS, ABORT_BEAT % VECTOR_BEATS);
+    repeat (2) @(posedge clk_cfg);
     read_status(data);
     if (data[STATUS_CORE_IN_RESET] !== 1'b1) error("STATUS.core_in_reset is low during the core reset");
     repeat (4) @(posedge clk_cfg);
@@ -1070,9 +1135,8 @@ module zgemm_tile_tb;
     @(posedge clk_cfg);
     step_off_edges();
     pulse_core_reset(SHORT_RESET);
-    cfg_transfer(1'b0, ADDR_STATUS, '0, CFG_TIMEOUT, data, done);
-    if (!done) fail_now("STATUS read during the short core reset was cut off");
-    check_status_word(data);
+    @(posedge clk_cfg);
+    read_status(data);
     if (data[STATUS_CORE_IN_RESET] !== 1'b1) error($sformatf("a %0.1f ns core reset is not seen in STATUS (%h)", SHORT_RESET, data));
     wait_core_idle("after the short core reset");
 
@@ -1115,6 +1179,262 @@ module zgemm_tile_tb;
     if (!done) fail_now("START written with the short core reset was cut off");
     $display("START written with a %0.1f ns core reset was taken", SHORT_RESET);
     finish_job(1, ack_core_cycle, 1'b1);
+
+    // START taken across a short core reset
+    run_start_sweep();
+  endtask
+
+  // A reset change at the very time of a clk_core edge is a race in simulation, so such a pulse
+  // is moved by TIE_SHIFT.
+  function automatic bit meets_core_edge(realtime at);
+    real period = core_high + core_low;
+    real phase = (at - core_edge_time) - period * $floor((at - core_edge_time) / period);
+    return phase < CORE_TIE || period - phase < CORE_TIE;
+  endfunction
+
+  // Check op_ready at every clk_core edge from a short core reset until the synchronized reset is
+  // released, two edges after rst_core_n rises, and res_valid from the second edge after the fall.
+  // A result can still be taken at the first edge, where res_valid falls.
+  task automatic watch_short_reset();
+    int edges_after_fall = 0;
+    int edges_after_rise = 0;
+    while (edges_after_rise < 2) begin
+      @(posedge clk_core);
+      edges_after_fall++;
+      if (rst_core_n === 1'b1) edges_after_rise++;
+      if (op_ready !== 1'b0 || edges_after_fall > 1 && res_valid !== 1'b0)
+        error($sformatf("op_ready %b and res_valid %b in the core reset, %0d clk_core edges after rst_core_n fell",
+                        op_ready, res_valid, edges_after_fall));
+    end
+    core_release_time = $realtime;
+    release_seen = 1;
+  endtask
+
+  // Present a register request now, or just after the next clk_cfg edge when that edge is too close.
+  task automatic cfg_transfer_soon(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    bit done;
+    if (cfg_edge_at[cfg_edge_count % CFG_EDGES_KEPT] + CFG_PERIOD - $realtime < CFG_MARGIN) begin
+      @(posedge clk_cfg);
+      #(CFG_DRIVE);
+    end
+    cfg_transfer(write, address, data, CFG_TIMEOUT, read_data, done);
+    if (!done) fail_now($sformatf("access to register %h cut off by a register port reset", address));
+  endtask
+
+  // Write START for the job while the traffic job still has results to send, so that the core
+  // takes it once the last of them has left, and pulse the core reset in the clk_core cycle before
+  // clk_cfg edge edge_number after that result (edge 1 is the first edge after it). A START still
+  // waiting at the reset must be taken after it and run. One acknowledged at the first or second
+  // clk_cfg edge after the fall, before core_in_reset shows the reset, was taken before the reset
+  // and must be taken again after it. One acknowledged before the reset loses its job.
+  task automatic start_across_reset(input int job, input int edge_number, input real offset, input bit with_reset);
+    bit pulse = with_reset;
+    bit before_ack;
+    bit job_runs;
+    bit unseen;
+    int poll;
+    longint ack_cycle;
+    longint limit;
+    longint begun;
+    longint anchor_edge;
+    longint fall_edge;
+    longint rise_edge;
+    longint read_edge;
+    longint start_ack_edge;
+    realtime handover_time;
+    realtime fall_time;
+    realtime start_ack_time;
+    logic [31:0] status;
+    logic [31:0] clear_status;
+    logic [31:0] data;
+    string place;
+
+    // traffic job, then JOB for the next start while it runs
+    open_job(TRAFFIC_JOB);
+    write_job_register(TRAFFIC_JOB);
+    start_job(TRAFFIC_JOB, 1'b1, ack_cycle);
+    write_job_register(job);
+
+    // START waits behind the traffic job
+    place = pulse ? $sformatf("reset %0.3f ns into the clk_core cycle before clk_cfg edge %0d after job %0d's last result",
+                              offset, edge_number, TRAFFIC_JOB)
+                  : "no reset";
+    step = $sformatf("START of job %0d, %s", job, place);
+    @(posedge clk_cfg);
+    #(CFG_DRIVE);
+    if (expect_index >= expect_limit) begin
+      fail_now($sformatf("job %0d sent its results before the START of job %0d; the case is too short", TRAFFIC_JOB, job));
+      return;
+    end
+    start_request_time = $realtime;
+    start_waiting = 1;
+    fork
+      begin
+        cfg_transfer(1'b1, ADDR_START, 32'h1, START_TIMEOUT, start_read_data, start_acknowledged);
+        start_waiting = 0;
+      end
+    join_none
+
+    // hand the ports over to the new job once the traffic job's last result is taken
+    limit = 3 * cycle_bound[TRAFFIC_JOB] + 5000;
+    begun = core_cycle;
+    while (expect_index < expect_limit || stream_index < stream_limit) begin
+      @(posedge clk_core);
+      #(CORE_DRIVE / 4);
+      if (core_cycle - begun > limit) begin
+        fail_now($sformatf("job %0d stopped: %0d of %0d beats and %0d of %0d results after %0d cycles", TRAFFIC_JOB,
+                           stream_index, stream_limit, expect_index, expect_limit, limit));
+        return;
+      end
+    end
+    if (!start_waiting) error($sformatf("START of job %0d acknowledged while job %0d had results to send", job, TRAFFIC_JOB));
+    jobs_run++;
+    open_job(job);
+    stream_open = 1;
+    handover_time = core_edge_time;
+    anchor_edge = cfg_edge_count;
+
+    // Pulse the reset. A job whose START is still waiting starts again from its first beat.
+    before_ack = 1;
+    if (pulse) begin
+      fall_time = cfg_edge_at[anchor_edge % CFG_EDGES_KEPT] + edge_number * CFG_PERIOD - core_period + offset;
+      if (meets_core_edge(fall_time) || meets_core_edge(fall_time + START_PULSE)) fall_time += TIE_SHIFT;
+      if (fall_time < $realtime + CORE_DRIVE) begin
+        sweep_skipped++;
+        pulse = 0;
+      end
+    end
+    if (pulse) begin
+      #(fall_time - $realtime);
+      rst_core_n = 1'b0;
+      fall_edge = cfg_edge_count;
+      before_ack = cfg_ack !== 1'b1 && ack_time < start_request_time;
+      if (!before_ack)
+        abort_job();
+      else begin
+        if (expect_index != 0) error($sformatf("job %0d sent a result before its START was acknowledged", job));
+        stream_index = 0;
+        beat_taken.delete();
+      end
+      release_seen = 0;
+      fork
+        watch_short_reset();
+      join_none
+      #(START_PULSE);
+      rst_core_n = 1'b1;
+      rise_edge = cfg_edge_count;
+    end
+
+    // START acknowledge
+    wait (!start_waiting || bench_over);
+    if (!start_acknowledged) begin
+      fail_now($sformatf("START of job %0d cut off", job));
+      return;
+    end
+    start_ack_edge = ack_cfg_edge - 1;
+    start_ack_time = ack_time - CFG_PERIOD;
+    job_runs = !pulse || before_ack;
+    unseen = pulse && before_ack && start_ack_edge - fall_edge <= UNSEEN_EDGES;
+    if (pulse && before_ack)
+      step = $sformatf("START of job %0d, %s, acknowledged at clk_cfg edge %0d after rst_core_n fell", job, place,
+                       start_ack_edge - fall_edge);
+
+    // STATUS and JOB at once
+    cfg_transfer_soon(1'b0, ADDR_STATUS, '0, status);
+    check_status_word(status);
+    read_edge = ack_cfg_edge - 1;
+    if (job_runs && !unseen && (status[STATUS_REFUSED] !== job_refused(job_word[job]) ||
+                                status[STATUS_BUSY] !== !job_refused(job_word[job])))
+      error($sformatf("STATUS reads %h after the START of job %0d (%s) was acknowledged", status, job, job_text(job)));
+    cfg_transfer_soon(1'b0, ADDR_JOB, '0, data);
+    if (data !== job_word[job]) error($sformatf("JOB reads %h, %h was written", data, job_word[job]));
+    if (pulse) wait (release_seen || bench_over);
+    if (pulse && job_runs && !unseen && start_ack_time <= core_release_time)
+      error($sformatf("START of job %0d acknowledged at %0t, before the core left the reset at %0t", job,
+                      start_ack_time, core_release_time));
+
+    // Read STATUS until core_in_reset reads 0. From that read on, a START acknowledged before the
+    // reset showed must read as busy until it is taken again.
+    for (poll = 0; unseen && status[STATUS_CORE_IN_RESET] !== 1'b0 && poll < STATUS_POLLS; poll++)
+      read_status(status);
+    if (unseen && status[STATUS_CORE_IN_RESET] !== 1'b0)
+      error($sformatf("STATUS still reads %h after %0d polls", status, STATUS_POLLS));
+    else if (unseen && (job_refused(job_word[job]) ? status[STATUS_BUSY] !== 1'b1 && status[STATUS_REFUSED] !== 1'b1
+                                                    : status[STATUS_BUSY] !== 1'b1 && expect_index < expect_limit))
+      error($sformatf("STATUS reads %h once the core reset is over, with the START of job %0d (%s) to be taken again",
+                      status, job, job_text(job)));
+    clear_status = status;
+
+    // the job runs to its end, or nothing comes of an aborted one
+    if (job_runs) begin
+      limit = 3 * cycle_bound[job] + 5000;
+      begun = core_cycle;
+      while (expect_index < expect_limit || stream_index < stream_limit) begin
+        @(posedge clk_core);
+        if (core_cycle - begun > limit) begin
+          error($sformatf("START of job %0d acknowledged, but the job stopped: %0d of %0d beats and %0d of %0d results after %0d cycles",
+                          job, stream_index, stream_limit, expect_index, expect_limit, limit));
+          abort_job();
+          break;
+        end
+      end
+      if (expect_open) jobs_run++;
+    end
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    wait_core_idle($sformatf("after job %0d", job));
+    read_status(status);
+    if (status[STATUS_REFUSED] !== (job_runs && job_refused(job_word[job])))
+      error($sformatf("STATUS.refused is %b once job %0d (%s) is over", status[STATUS_REFUSED], job, job_text(job)));
+
+    // report the position
+    if (!pulse && edge_number > 0)
+      $display("job %0d, %s: not placed, since job %0d's last result came later", job, place, TRAFFIC_JOB);
+    else if (!pulse)
+      $display("job %0d (%s) with no reset: START acknowledged at clk_cfg edge %0d after job %0d's last result",
+               job, job_text(job), start_ack_edge - anchor_edge, TRAFFIC_JOB);
+    else if (unseen) begin
+      sweep_unseen++;
+      $display("job %0d, %s (%0.3f ns after it): START acknowledged at clk_cfg edge %0d after the fall, to be taken again, %0d beats and %0d results after the reset, STATUS %h once core_in_reset reads 0",
+               job, place, fall_time - handover_time, start_ack_edge - fall_edge, stream_index, expect_index, clear_status);
+    end
+    else if (job_runs) begin
+      sweep_waited++;
+      if (sweep_ack_fewest < 0 || start_ack_edge - fall_edge < sweep_ack_fewest) sweep_ack_fewest = start_ack_edge - fall_edge;
+      if (start_ack_edge - fall_edge > sweep_ack_most) sweep_ack_most = start_ack_edge - fall_edge;
+      $display("job %0d, %s (%0.3f ns after it): START waited, acknowledged at clk_cfg edge %0d after the fall, %0d beats and %0d results after the reset",
+               job, place, fall_time - handover_time, start_ack_edge - fall_edge, stream_index, expect_index);
+    end
+    else begin
+      sweep_after_ack++;
+      $display("job %0d, %s (%0.3f ns after it): after the START's acknowledge, job aborted, STATUS %h read at clk_cfg edge %0d after the rise",
+               job, place, fall_time - handover_time, status, read_edge - rise_edge);
+    end
+  endtask
+
+  task automatic run_start_sweep();
+    int jobs [2];
+    if (job_count != REFUSED_JOB + 1 || job_refused(job_word[TRAFFIC_JOB]) || result_count[TRAFFIC_JOB] < 1 ||
+        job_word[ACCEPTED_JOB] != '0 || !job_refused(job_word[REFUSED_JOB])) begin
+      fail_now("reset_core needs a traffic job, a job of R = C = P = 1 and a refused job after its first two");
+      return;
+    end
+    jobs[0] = ACCEPTED_JOB;
+    jobs[1] = REFUSED_JOB;
+    sweep_waited = 0;
+    sweep_unseen = 0;
+    sweep_after_ack = 0;
+    sweep_ack_fewest = -1;
+    sweep_ack_most = -1;
+    sweep_skipped = 0;
+    foreach (jobs[kind]) begin
+      start_across_reset(jobs[kind], 0, 0.0, 1'b0);
+      for (int edge_number = 1; edge_number <= SWEEP_EDGES; edge_number++)
+        for (int position = 0; position < SWEEP_STEPS && !bench_over; position++)
+          start_across_reset(jobs[kind], edge_number, SWEEP_FIRST + position * SWEEP_STEP, 1'b1);
+    end
+    $display("START across a %0.3f ns core reset: %0d waited and ran (acknowledged %0d to %0d clk_cfg edges after the fall), %0d acknowledged at the first or second edge after the fall, %0d after the acknowledge, %0d not placed",
+             START_PULSE, sweep_waited, sweep_ack_fewest, sweep_ack_most, sweep_unseen, sweep_after_ack, sweep_skipped);
   endtask
 
   // Abort the job with a short core reset at every offset within one element period before an
@@ -1447,11 +1767,17 @@ module zgemm_tile_tb;
     core_reset_falls = 0;
     core_falls_at_core_edge = 0;
     core_low_edges = 2'b00;
-    core_rise_time = -1.0;
+    core_pulse = 0;
+    for (int i = 0; i < CORE_PULSES; i++) begin
+      core_fall_at[i] = -1.0;
+      core_rise_at[i] = -1.0;
+    end
     cfg_rise_time = -1.0;
     cfg_edge_time[0] = -1.0;
     cfg_edge_time[1] = -1.0;
-    core_sync_reset = 0;
+    for (int i = 0; i < CFG_EDGES_KEPT; i++) cfg_edge_at[i] = -1.0;
+    core_reset_maybe = 0;
+    core_reset_sure = 0;
     cfg_sync_reset = 0;
     cfg_ack_before = 0;
     fill_unused_job_bits = 0;
@@ -1460,6 +1786,10 @@ module zgemm_tile_tb;
     start_waiting = 0;
     start_acknowledged = 0;
     start_read_data = '0;
+    core_edge_time = 0.0;
+    start_request_time = 0.0;
+    core_release_time = 0.0;
+    release_seen = 0;
     plane_check_armed = 0;
     plane_reads = 0;
     plane_write_to_read = -1;
@@ -1523,6 +1853,8 @@ module zgemm_tile_tb;
         longint budget = 30000;
         for (int job = 0; job < job_count; job++) budget += 2 * (3 * cycle_bound[job] + 5000);
         if (test_name == "reset_sweep") budget += ELEMENT_CYCLES * (cycle_bound[0] + 1000);
+        if (test_name == "reset_core" && job_count > REFUSED_JOB)
+          budget += 2 * (1 + SWEEP_EDGES * SWEEP_STEPS) * (2 * (cycle_bound[TRAFFIC_JOB] + cycle_bound[ACCEPTED_JOB]) + 2000);
         if (test_name == "overflow" && job_count >= 3) budget += 8 * (3 * cycle_bound[job_count - 3] + 5000);
         fork
           begin
