@@ -90,10 +90,19 @@ if {[info exists ::env(SLEW_ROUTE)]} {
 
     start_incremental_route
 
-    # Apply the edits
+    # Apply the edits. The nets that placement planned stay dont-touch when
+    # the closure ECO's buffering round, which releases them, was rejected,
+    # and a swap on one of their cells then stops (ODB-0372).
     source $edits_file
     foreach {name master} $edits {
-        [$block findInst $name] swapMaster [$db findMaster $master]
+        set inst [$block findInst $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+            }
+        }
+        $inst swapMaster [$db findMaster $master]
     }
     puts "eco_slew: [expr {[llength $edits] / 2}] cells changed"
 
