@@ -89,7 +89,9 @@ final-revb: final revb-rtl
 
 # Every level of both revisions signed off, then the project's own checks
 # on revision A (the floorplan check of every level on its placed database,
-# and the checks of the final layouts and the RTL) and those that read
+# one level at a time, since the tile's check brings the partitions' stages
+# up to date and two makes of one level must not run side by side, and the
+# checks of the final layouts and the RTL) and those that read
 # layouts on revision B's, then the hand-off views. Under make -j3 the
 # partitions build side by side and their sign-off runs go beside the top's
 # flow. Each level's tools run at the thread count its signed-off layout was
@@ -116,8 +118,10 @@ signoff: views revb-rtl
 	done; \
 	echo "own check: core reset decode"; \
 	python3 scripts/check_reset_decode.py build/flow/zgemm_tile/1_synth.v || { echo "own check failed: core reset decode"; failed=1; }; \
-	echo "own check: floorplan of every level"; \
-	$(FLOW) -k $(PINNED) $(addprefix check-,zgemm_engine zgemm_combiner zgemm_tile) || { echo "own check failed: floorplan"; failed=1; }; \
+	for level in zgemm_engine zgemm_combiner zgemm_tile; do \
+	    echo "own check: floorplan of $$level"; \
+	    $(FLOW) $(PINNED) check-$$level || { echo "own check failed: floorplan of $$level"; failed=1; }; \
+	done; \
 	for check in check_scan.tcl check_flat_timing.tcl "check_targets.tcl --stage final" check_latency.tcl check_four_state.tcl; do \
 	    echo "own check: $$check"; \
 	    tclsh scripts/$$check || { echo "own check failed: $$check"; failed=1; }; \

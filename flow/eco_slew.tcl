@@ -90,19 +90,19 @@ if {[info exists ::env(SLEW_ROUTE)]} {
 
     start_incremental_route
 
-    # Apply the edits. The nets that placement planned stay dont-touch when
-    # the closure ECO's buffering round, which releases them, was rejected,
-    # and a swap on one of their cells then stops (ODB-0372).
+    # Release the nets that placement planned, as the closure ECO's
+    # buffering round does. They stay dont-touch when that round was
+    # rejected, and a swap or a reroute on one of them then stops (ODB-0372).
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+
+    # Apply the edits
     source $edits_file
     foreach {name master} $edits {
-        set inst [$block findInst $name]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net isDoNotTouch]} {
-                $net setDoNotTouch 0
-            }
-        }
-        $inst swapMaster [$db findMaster $master]
+        [$block findInst $name] swapMaster [$db findMaster $master]
     }
     puts "eco_slew: [expr {[llength $edits] / 2}] cells changed"
 
