@@ -121,7 +121,10 @@ Review of the plan
      - The files stand in one row along the engine's north or south edge,
        away from the ports, each pin edge facing an 8 um gap to the lanes.
      - engine global route and floorplan check
-     - passed
+     - passed (the engine's floorplan check on its placed database, by hand
+       in the build of the make signoff of commit 11fa5a5, with the
+       utilization measured and the row rule at the router's grid step;
+       until then the check ran only for the combiner)
    * - 11
      - The fakeram Liberty charges 1.345 pJ an edge, 2.9 to 5.9 mW a macro
        at 1.067 GHz, on top of the 3 or 2 mW that power.macro_mw adds.
@@ -452,7 +455,8 @@ configuration from the requirements.
      - bench run reset_core (short core resets between the take and the
        acknowledge of an accepted and a refused START, swept over the
        clk_core cycle before the next clk_cfg edges)
-     - planned
+     - passed on the RTL of commit 11fa5a5 (bench of make test and of the
+       partitions' sign-off), with the tile's layout of it open
    * - 2
      - A JOB write is acknowledged, or a START is armed, at a clk_cfg edge
        within whose setup and hold window rst_core_n falls. core_in_reset
@@ -470,14 +474,16 @@ configuration from the requirements.
      - the synthesized register file's structure (no decode flop has
        core_in_reset in its fan-in), the tile sign-off's crossings check,
        and the bench's register port monitor of the new edges
-     - planned
+     - passed on the RTL of commit 11fa5a5 (scripts/check_reset_decode.py
+       and the bench); the tile's crossings check has not run on a layout of it
    * - 3
      - The tile's pending rows named the whole electrical check, so a new
        capacitance or fanout miss would still give SIGNOFF OPEN.
      - medium
      - The rows name the slew items alone and the pins that fail.
      - the tile sign-off's electrical check
-     - planned
+     - open (the rows name slew/*/* items; no whole run of the tile has
+       judged them, since the layout of the mended register file is open)
    * - 4
      - The floorplan check ran for the combiner alone. The engine's would
        have failed on a rule that held CORE_UTILIZATION at 54, where the flow
@@ -490,11 +496,12 @@ configuration from the requirements.
        rule allows the grid step. A register file lowered by 5 um fails the
        check.
      - make signoff, floorplan check of every level
-     - planned
+     - passed (every level, by hand on the placed databases of the make
+       signoff of commit 11fa5a5)
    * - 5
      - Revision B's function sign-off ran only in make signoff, so a landing
        that broke revision B's patch was first seen there.
      - low
      - make test runs make function-revb.
      - make test
-     - planned
+     - passed (make test at commit 11fa5a5, run at NUM_CORES=3)

@@ -150,7 +150,9 @@ For each job:
 3. Write START with bit 0 at 1. The acknowledge comes once the core has taken
    the start.
 4. Read STATUS. If refused is 1 the shape was not accepted (P > 1 and
-   R·C > 128), and no beat is taken.
+   R·C > 128), and no beat is taken. Where a core reset came with the
+   START, read until core_in_reset is 0 first, since a start that the
+   reset aborted before its acknowledge is taken again after the reset.
 5. Let the source stream the operands and the sink take the results. busy
    falls once the last result has been taken.
 

@@ -36,3 +36,19 @@ differ from the plan, here on the intact database:
 
 The damaged copy was written by a throwaway openroad session and is not
 part of the flow.
+
+Engine rules after the register file's mend
+-------------------------------------------
+
+The settings item that held CORE_UTILIZATION at the specified 54% is
+removed, since the flow sets 51 to reach a measured 54%, and the engine's
+row rule now allows the 4.56 um step by which the flow lowers the register
+files onto the global router's grid. On the engine's placed database of
+the release 1.1 build (files 0.15 um below the core's north edge, 52.4%
+utilization) the check passes. On a copy in which u_row_real/u_macro was
+moved 5 um further down, written by a throwaway openroad session, it
+fails::
+
+    FAIL  no cell within 1 um of a macro (183 cells)
+    FAIL  register files upright in one row along the north edge
+    check: 2 failures

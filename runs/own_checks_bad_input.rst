@@ -91,3 +91,16 @@ with the previous versions and are identical. scripts/check_plane_reads.tcl
 failed on a missing RTL folder and on ``--timeout 2``. Flat timing, scan and
 targets were run only on inputs that fail early (a missing folder, a file
 that is not a database, a missing tool), not on the layouts.
+
+Core reset decode
+-----------------
+
+scripts/check_reset_decode.py follows core_in_reset, the output of the
+register file's clk_cfg reset synchronizer, through logic in the top's
+synthesized netlist to the flops and submodule inputs that it reaches. On
+the netlist synthesized from commit 2fea533 it reaches only
+core_reset_seen and the two-flop copy, and the check passes. On the netlist
+synthesized from commit 4563953, before the mend, it fails::
+
+    reset decode: core_in_reset reaches start_req$_SDFF_PN0_/D
+    RESET DECODE FAIL: 78 clk_cfg inputs sample core_in_reset directly, first cfg_ack$_SDFF_PN0_/D

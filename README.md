@@ -1,6 +1,7 @@
 # ZGEMM tile
 
-Release 1.0
+Release 1.0, with the register file's mend for a core reset in the RTL and
+its tile layout open
 
 The ZGEMM tile computes complex FP64 dot products for matrix multiplication
 by integer emulation. Each FP64 significand of a vector is aligned to a shared
@@ -21,6 +22,48 @@ The picture shows revision A's tile as the first release run built it: the four
 engines in the corners, the combiner at the south centre, the staging SRAMs
 at the north centre and the link strips along the west and east edges,
 under the M8 and M9 supply mesh.
+
+## Register file mend
+
+The RTL of this commit mends two faults of the register file across a core
+reset (doc/design_review.rst, section Review of the register file and the
+sign-off configuration, rows 1 and 2). A START whose acknowledge met a
+short core reset could be acknowledged while the core had dropped it, so
+that its job never ran. And the decode of JOB and START accesses took
+core_in_reset, which rises as soon as rst_core_n falls, as data into 78
+inputs of clk_cfg flops (JOB, the snapshot, cfg_ack, cfg_rdata and the start
+request). The register file now decodes and reads a two-flop copy of
+core_in_reset, and it holds each start request for two cycles after the
+acknowledge and requests the start again when the copy shows a reset that
+fell before the acknowledge. The ZGEMM tile interface gives the new edges
+of STATUS.core_in_reset and of the JOB and START accesses.
+
+The bench's reset_core run sweeps short core resets between the take and
+the acknowledge of an accepted and a refused START. Run with its error
+limit raised, the sweep fails at 38 positions on the register file of
+release 1.0, at 164 on the first mend alone (commit `f221efb`) and at none
+on this one. In `make test` at commit `11fa5a5`, run on this machine at
+NUM_CORES=3, the function sign-off of both revisions passes, with 30 of 30 mutants and 15 of 20 control mutants
+caught, and 99.41% of lines and 99.07% of branches covered (revision B
+99.42% and 99.09%).
+
+**No layout of the mended RTL is signed off.** The partitions' layouts do
+not change, and they pass their sign-off again on the new bench (engine
+28, combiner 28 and revision B's combiner 30 checks, SIGNOFF PASS). The
+tile's new layout, from a `make -j4 signoff` of commit `11fa5a5`
+([register file mend run](runs/make_signoff_1_1.rst)), routed clean, but
+its closure ECO ended 66 ps short of setup at SS. Its port skew round
+left 120 port registers more than 40 ps after the mean arrival, and the
+clock cells it swapped cost the setup. Its slew stage then stopped on a
+net that the rejected buffering round had left dont-touch, which the slew
+stage now releases. Neither the tile nor revision B's tile has a sign-off
+run of the mended RTL.
+The slew stage with that release got past the stop on the same database,
+and its result is not recorded.
+
+The layouts, figures and hand-off views of the tile below are release
+1.0's, built from commit `bc25cba`, whose register file still has both
+faults.
 
 ## Release 1.0
 
@@ -61,6 +104,8 @@ stand in signoff/pending for it too.
 
 ## Targets
 
+The figures are release 1.0's unless a row names another run.
+
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Throughput | 56 cycles an element | 56 cycles | 56 cycles | bench run `workload` in each tile sign-off |
@@ -93,6 +138,21 @@ notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Known weaknesses
 
+- The tile's layout of the mended register file is not closed: its
+  closure ECO misses setup by 66 ps at SS and leaves port registers up to
+  59.9 ps after the mean arrival, against 46.9 ps
+  ([register file mend run](runs/make_signoff_1_1.rst)). Release 1.0's
+  signed-off layouts hold the register file before the mend.
+- A START whose acknowledge falls within two clk_cfg cycles after a core
+  reset fell is acknowledged before the core takes it again after the
+  reset, so its acknowledge comes ahead of that take. A cfg reset in that
+  time abandons the start, and its job never runs.
+- The reset_core sweep uses one pulse width (0.434 ns), places its pulses
+  relative to the traffic job's last result rather than to the edge that
+  first samples START, keeps every reset change at least 11 ps from a
+  clk_cfg edge, and pulses when the traffic job has just ended. Its checks
+  of JOB read-back, of a result ahead of its START's acknowledge and of
+  res_valid in the reset were not seen to fail.
 - The tile is not signed off in either revision: 13 slew pins at SS
   remain on link crossings (see the release section and
   [signoff/pending](signoff/pending)).
@@ -130,7 +190,10 @@ notes are in [doc/integration.rst](doc/integration.rst).
   `8883897`), in function sign-off runs of every configuration on that
   commit. A copy of the bench with a 0.5 ns core reset pulse, made to
   probe engine 97 and 108 and combiner 107, also failed once without any
-  mutant (at sweep offset 1), and that failure was not looked into.
+  mutant (at sweep offset 1). It may have been the register file's fault
+  that this commit mends, and the probe was not run again. In the draw of
+  commit `11fa5a5` the tile's five control survivors carry the numbers 94,
+  98, 101, 102 and 103.
 - Flat timing keeps 0.3 ps of hold at SS in revision B and 0.5 ps in
   revision A, on engine-to-combiner paths.
 - `make signoff` runs the latency and four-state checks, which read the
@@ -164,11 +227,11 @@ sign-off. The picture script also needs ImageMagick's `convert`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration run: model tests, the case check, lock, design, bench, mutants and coverage through `signoff`, the latency, four-state and plane read order checks, and the combiner and the engine through global placement with the combiner's floorplan check and the early sign-off of every level (about 15 minutes on 8 cores) |
+| `make test` | The continuous-integration run: model tests, the case check, lock, design, bench, mutants and coverage through `signoff` for revision A and for revision B, the latency, four-state and plane read order checks, the combiner and the engine through global placement with the combiner's floorplan check, the early sign-off of every level, and the register file's core reset decode in the top's netlist (48 minutes at NUM_CORES=3 beside a layout run) |
 | `make place` | Every level through global placement (the top needs the routed partitions' views) |
 | `make final` | Every level to GDS, with the partitions' LEF and Liberty views |
 | `make final-revb` | Revision B's combiner and tile, by ECO on revision A's routed layouts |
-| `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks on revision A and on revision B (`make own-checks-revb`) and the hand-off views. The release run took 5 h 17 min, of which the tile's detailed route, closure ECO and slew stage took 47, 58 and 56 min, and revision B's tile ECO and sign-off 21 and 26 min |
+| `make -j4 signoff` | Every level of both revisions built and signed off, each level's tools at the thread count of its signed-off route, then the project's own checks on revision A (among them the floorplan check of every level on its placed database and the core reset decode) and on revision B (`make own-checks-revb`) and the hand-off views. The release run took 5 h 17 min, of which the tile's detailed route, closure ECO and slew stage took 47, 58 and 56 min, and revision B's tile ECO and sign-off 21 and 26 min |
 | `make own-checks-revb` | Scan shift, flat timing and the targets with the IR shares on revision B's layouts, beside revision A's engine (part of `make signoff`) |
 | `make release` | `signoff run --release` of every configuration on the layouts that `make signoff` built, each into build/release/NAME |
 | `make handoff` | The hand-off views of every level of both revisions in `build/handoff/`: GDS, LEF, Liberty at three corners, netlist, SPEF, scan chain table, SDC by mode |
