@@ -122,6 +122,59 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
     -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
+# Drive the far loads of the register tree's branch nets from a buffer
+# beside them. The tree's last branch buffers stand at their H-tree points,
+# up to 150 um from the leaf buffers they drive, and one of them drove the
+# twelve leaves of the west link strip over 207 um of routed M4 and M5: the
+# routed wire took 145 ps where the placement's estimate gave 70, and the
+# strip's port registers came 80 to 98 ps after the mean, beyond what the
+# closure ECO can take back. Loads more than far_load um from their driver
+# are grouped by location, and each group gets a buffer at its centre, so
+# that the long wire has one load and the leaves share a short net.
+set far_load [expr {40 * $dbu}]
+set far_group [expr {60 * $dbu}]
+set far_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_clk_core_regs [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_load} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] < 3} {
+        continue
+    }
+    foreach group [split_by_location $far $::env(CTS_CLUSTER_SIZE) $far_group] {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] \
+            "clock_far_buffer_$far_buffers"]
+        set output [odb::dbNet_create $block "clock_far_$far_buffers"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation {*}[centre $group]
+        $buffer setPlacementStatus PLACED
+        incr far_buffers
+    }
+    puts [format "cts: %s drives %d of its loads through buffers beside them" [$net getName] [llength $far]]
+}
+puts "cts: $far_buffers buffers beside far loads of the register tree"
+
 # Hang each SRAM on the register tree, from a buffer beside its clock pin
 # fed by the net of the nearest leaf buffer
 proc leaf_buffers {net} {
