@@ -251,8 +251,13 @@ check_placement
 # percentile of the arrivals. Leaves with registers on port paths are
 # aimed CTS_PORT_EARLY ps ahead of the mean instead, because sign-off holds
 # those registers within 46.85 ps of it, and a port register beside its
-# pin holds its input only when its clock is not late. A second round
-# mends what the first moved.
+# pin holds its input only when its clock is not late. The late target is
+# taken once, from the first round's arrivals, and later rounds mend what
+# the earlier ones moved. The mean rises with each round's delay buffers:
+# with two rounds and the percentile taken again in each, the port leaves
+# that the second round aimed came out up to 38.6 ps ahead of the final
+# mean, gated input registers among them, and the closure ECO can only
+# make a port register earlier.
 set ::clock_tree_built 1
 set port_registers [dict create]
 proc port_registers {} {
@@ -304,19 +309,23 @@ puts "cts: [dict size $port_registers] registers on port paths"
 set threshold [expr {$::env(CTS_EARLY_LEAF) * 1e-12}]
 set leaf_step [expr {$::env(CTS_TAP_STEP) * 1e-12}]
 set delayed 0
-foreach round {1 2} {
+set late_targets [dict create]
+foreach round {1 2 3} {
     estimate_parasitics -placement
     foreach clock [sta::all_clocks] {
         lassign [::clock_arrival::measure [sta::get_name $clock]] name pins means
         if {![dict exists $means slow]} {
             continue
         }
-        set arrivals {}
-        dict for {pin corners} $pins {
-            lappend arrivals [dict get $corners slow]
+        if {![dict exists $late_targets $name]} {
+            set arrivals {}
+            dict for {pin corners} $pins {
+                lappend arrivals [dict get $corners slow]
+            }
+            set arrivals [lsort -real $arrivals]
+            dict set late_targets $name [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
         }
-        set arrivals [lsort -real $arrivals]
-        set late_target [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+        set late_target [dict get $late_targets $name]
         set mean_target [expr {[dict get $means slow] - $::env(CTS_PORT_EARLY) * 1e-12}]
         set leaves [dict create]
         set port_leaves [dict create]
@@ -363,6 +372,16 @@ foreach round {1 2} {
     }
 }
 puts "cts: $delayed delay buffers on early leaves"
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk_core] name pins means
+set offsets {}
+dict for {pin corners} $pins {
+    if {[dict exists $port_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        lappend offsets [sta::time_sta_ui [expr {[dict get $corners slow] - [dict get $means slow]}]]
+    }
+}
+puts [format "cts: clk_core port registers from %.1f to %.1f ps of the mean at slow" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # Upsize the drivers of register clock pins whose slew at the slow corner
 # is over CTS_LEAF_SLEW. Sign-off holds clock pins to 60 ps at the typical
