@@ -456,7 +456,9 @@ configuration from the requirements.
        acknowledge of an accepted and a refused START, swept over the
        clk_core cycle before the next clk_cfg edges)
      - passed on the RTL of commit 11fa5a5 (bench of make test and of the
-       partitions' sign-off), with the tile's layout of it open
+       partitions' sign-off) and in the tile sign-off of the layout of
+       commit 9b90a5a (bench, gate simulation), whose verdict is SIGNOFF FAIL
+       on the record check's wire length with the slew items open
    * - 2
      - A JOB write is acknowledged, or a START is armed, at a clk_cfg edge
        within whose setup and hold window rst_core_n falls. core_in_reset
@@ -475,15 +477,18 @@ configuration from the requirements.
        core_in_reset in its fan-in), the tile sign-off's crossings check,
        and the bench's register port monitor of the new edges
      - passed on the RTL of commit 11fa5a5 (scripts/check_reset_decode.py
-       and the bench); the tile's crossings check has not run on a layout of it
+       and the bench), and the tile's crossings check passed on the layout of
+       the make signoff of commit 9b90a5a
    * - 3
      - The tile's pending rows named the whole electrical check, so a new
        capacitance or fanout miss would still give SIGNOFF OPEN.
      - medium
      - The rows name the slew items alone and the pins that fail.
      - the tile sign-off's electrical check
-     - open (the rows name slew/*/* items; no whole run of the tile has
-       judged them, since the layout of the mended register file is open)
+     - passed for revision A: in the tile's run of the make signoff of
+       commit 9b90a5a only the slew items were open (5 pins at SS), and
+       capacitance, fanout and port buffers passed; revision B's tile had
+       no verdict when this row was written
    * - 4
      - The floorplan check ran for the combiner alone. The engine's would
        have failed on a rule that held CORE_UTILIZATION at 54, where the flow
@@ -497,7 +502,9 @@ configuration from the requirements.
        check.
      - make signoff, floorplan check of every level
      - passed (every level, by hand on the placed databases of the make
-       signoff of commit 11fa5a5)
+       signoff of commit 11fa5a5); inside make signoff the checks come after
+       revision B's sign-off, and in the make of commit 9b90a5a they had not
+       run when this row was written
    * - 5
      - Revision B's function sign-off ran only in make signoff, so a landing
        that broke revision B's patch was first seen there.

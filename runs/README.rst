@@ -90,6 +90,12 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `make_signoff_1_1`_ (revision B)      zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
 `make_signoff_1_1`_                   zgemm_tile      global     0.4       0.0        10.1       0         --    --
 `make_signoff_1_1`_                   zgemm_tile      eco        -65.9     -1644.0    1.1        --        --    --
+`make_signoff_1_2`_                   zgemm_engine    sign-off   3.7       0.0        3.1        --        0     --
+`make_signoff_1_2`_                   zgemm_combiner  sign-off   3.0       0.0        4.4        --        0     --
+`make_signoff_1_2`_ (revision B)      zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
+`make_signoff_1_2`_                   zgemm_tile      global     0.0       0.0        15.0       0         --    --
+`make_signoff_1_2`_                   zgemm_tile      eco        7.6       0.0        4.1        --        0     --
+`make_signoff_1_2`_                   zgemm_tile      sign-off   6.7       0.0        3.2        --        0     --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -123,6 +129,7 @@ Record                                Level           Stage      WNS (ps)  TNS (
 .. _make_signoff_repeat: make_signoff_repeat.rst
 .. _make_signoff_1_0: make_signoff_1_0.rst
 .. _make_signoff_1_1: make_signoff_1_1.rst
+.. _make_signoff_1_2: make_signoff_1_2.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.

@@ -52,7 +52,7 @@ zgemm_tile,power_mw,129.221
 zgemm_tile,setup_slack_ns,0.006982
 zgemm_tile,synth_cells,26502
 zgemm_tile,timed_endpoints,36434
-zgemm_tile,wire_length_um,793919
+zgemm_tile,wire_length_um,809995
 zgemm_tile_revb,bench_cycles_per_element,56
 zgemm_tile_revb,cell_area_um2,5874.84
 zgemm_tile_revb,core_area_um2,63125.6

@@ -1,7 +1,7 @@
 # ZGEMM tile
 
-Release 1.0, with the register file's mend for a core reset in the RTL and
-its tile layout open
+Release 1.0 with the register file's mend for a core reset, the tile laid
+out again at commit `9b90a5a`
 
 The ZGEMM tile computes complex FP64 dot products for matrix multiplication
 by integer emulation. Each FP64 significand of a vector is aligned to a shared
@@ -16,9 +16,10 @@ sum that leaves its 120-bit range. Revision B, built by a functional ECO on
 revision A's routed layouts, returns the default quiet NaN for that part and
 sets STATUS.overflow.
 
-![Tile, release 1.0](doc/images/zgemm_tile.png)
+![Tile, register file mend](doc/images/zgemm_tile.png)
 
-The picture shows revision A's tile as the first release run built it: the four
+The picture shows revision A's tile as the make signoff of commit `9b90a5a`
+built it (picture target of flow/level.mk on its GDS): the four
 engines in the corners, the combiner at the south centre, the staging SRAMs
 at the north centre and the link strips along the west and east edges,
 under the M8 and M9 supply mesh.
@@ -47,23 +48,44 @@ NUM_CORES=3, the function sign-off of both revisions passes, with 30 of 30 mutan
 caught, and 99.41% of lines and 99.07% of branches covered (revision B
 99.42% and 99.09%).
 
-**No layout of the mended RTL is signed off.** The partitions' layouts do
-not change, and they pass their sign-off again on the new bench (engine
-28, combiner 28 and revision B's combiner 30 checks, SIGNOFF PASS). The
-tile's new layout, from a `make -j4 signoff` of commit `11fa5a5`
-([register file mend run](runs/make_signoff_1_1.rst)), routed clean, but
-its closure ECO ended 66 ps short of setup at SS. Its port skew round
-left 120 port registers more than 40 ps after the mean arrival, and the
-clock cells it swapped cost the setup. Its slew stage then stopped on a
-net that the rejected buffering round had left dont-touch, which the slew
-stage now releases. Neither the tile nor revision B's tile has a sign-off
-run of the mended RTL.
-The slew stage with that release got past the stop on the same database,
-and its result is not recorded.
+**Layout of the mended RTL.** `make -j4 signoff` ran on a clean clone of
+commit `9b90a5a` with an empty HOME
+([second register file mend run](runs/make_signoff_1_2.rst)). It reused
+the partitions' layouts, whose stage inputs did not change, and built the
+tile again from its clock tree; the clock tree stage drives far leaf
+buffers from buffers beside them and aims the port leaves at a settled
+mean, after the first layout of the mend had left 120 link strip port
+registers up to 98 ps after the mean
+([register file mend run](runs/make_signoff_1_1.rst)). Verdicts of that
+make:
 
-The layouts, figures and hand-off views of the tile below are release
-1.0's, built from commit `bc25cba`, whose register file still has both
-faults.
+| Configuration | Verdict |
+|---|---|
+| `zgemm_engine` | **SIGNOFF PASS**, 28 checks |
+| `zgemm_combiner` | **SIGNOFF PASS**, 28 checks |
+| `zgemm_combiner_revb` | **SIGNOFF PASS**, 30 checks |
+| `zgemm_tile` | **SIGNOFF FAIL**: 28 checks pass; record fails on the wire length alone (809,995 um against the recorded 793,919, 2.02% apart); electrical open on slew over 0.32 ns on 5 pins at SS (3 at TT and FF), as signoff/pending states |
+| `zgemm_tile_revb` | no verdict recorded: revision B's tile ECO on the new layout (9 cells added) was routing when this README was written |
+
+The tile's layout meets setup (+6.7 ps at SS) and hold (+3.2 ps at FF,
++3.3 ps at SS), port skew (31.5 ps at SS against 46.85), clock slew
+(39.6 ps at TT), drc, lvs, the drop (1.11% VDD, 0.98% VSS at the bump
+sites), crossings, equivalence and every function check. Its wire length
+moved beyond the record check's 2%, so runs/signoff.csv holds the new
+figure, written by `signoff run --only routing,record --record` on the same
+build; the other 15 recorded figures were within 2%. A whole tile run
+after that renewal, which would give SIGNOFF OPEN on the slew item alone
+if nothing else moved, has not run. **The tile is not signed off.** In
+make signoff the project's own checks (floorplan of every level, reset
+decode, scan, flat timing, targets, latency, four-state and revision B's
+checks) and the hand-off views follow revision B's sign-off, and they had
+not run when this README was written; the hand-off views in the release
+section are release 1.0's.
+
+The layouts, figures and hand-off views of the release section below are
+release 1.0's, built from commit `bc25cba`, whose register file still has
+both faults, except where a row of the targets table names the run
+above.
 
 ## Release 1.0
 
@@ -104,7 +126,7 @@ stand in signoff/pending for it too.
 
 ## Targets
 
-The figures are release 1.0's unless a row names another run.
+The figures are release 1.0's (commit `bc25cba`) unless a row names another run; the make signoff of `9b90a5a` is the [second register file mend run](runs/make_signoff_1_2.rst).
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
@@ -117,16 +139,16 @@ The figures are release 1.0's unless a row names another run.
 | Setup and hold, engine | 0 ps at SS and FF | +3.7 ps setup, +3.1 ps hold | unchanged | engine sign-off |
 | Setup and hold, combiner | 0 ps at SS and FF | +3.0 ps setup, +4.4 ps hold | +2.7 ps setup, +4.3 ps hold | combiner sign-off |
 | ECO cells, combiner | 250 added or moved at most | -- | 23 | revision B combiner sign-off, goals |
-| Setup and hold, tile | 0 ps at SS and FF | +6.7 ps setup at SS, +10.6 ps hold at FF; flat timing +6.2 ps setup, +0.5 ps hold at SS and +3.1 ps at FF | +6.7 ps setup at SS, +10.6 ps hold at FF; flat timing +6.2 ps setup, +0.3 ps hold at SS and +3.1 ps at FF | tile sign-off, `scripts/check_flat_timing.tcl` |
-| Slew, tile | 320 ps | 13 pins over at SS, 3 at TT, 3 at FF, worst 0.408 ns | the same 13 pins at SS, 3 at TT, 3 at FF, worst 0.408 ns | tile sign-off, electrical |
-| Port skew, tile | port registers within 46.9 ps of the mean | 39.9 ps (SS), 35.5 ps (TT), 35.6 ps (FF); clock slew 33.8 ps at TT | 39.9, 35.5 and 35.6 ps; clock slew 33.8 ps at TT | tile sign-off, clocks |
+| Setup and hold, tile | 0 ps at SS and FF | +6.7 ps setup at SS, +3.2 ps hold at FF (make signoff of `9b90a5a`); release 1.0: +6.7 ps, +10.6 ps, flat timing +6.2 ps setup, +0.5 ps hold at SS and +3.1 ps at FF | release 1.0: +6.7 ps setup at SS, +10.6 ps hold at FF; flat timing +6.2 ps setup, +0.3 ps hold at SS and +3.1 ps at FF | tile sign-off, `scripts/check_flat_timing.tcl` (release 1.0) |
+| Slew, tile | 320 ps | 5 pins over at SS, 3 at TT, 3 at FF, worst 0.338 ns (make signoff of `9b90a5a`); release 1.0: 13 pins at SS, worst 0.408 ns | release 1.0: the same 13 pins at SS, 3 at TT, 3 at FF, worst 0.408 ns | tile sign-off, electrical |
+| Port skew, tile | port registers within 46.9 ps of the mean | 31.5 ps (SS), 30.9 ps (TT), 29.6 ps (FF); clock slew 39.6 ps at TT (make signoff of `9b90a5a`) | release 1.0: 39.9, 35.5 and 35.6 ps; clock slew 33.8 ps at TT | tile sign-off, clocks |
 | Die | 64,300 um2 at most | 358.56 x 179.28 um, 64,283 um2 | the same, frozen | tile sign-off, goals |
 | Utilization | engine 54%, combiner 46% | 54.9% and 47.9% routed | the same | `scripts/check_targets.tcl --stage final` |
 | Channels between partitions | 12 um at most | 11.86 to 11.90 um | the same | `scripts/check_targets.tcl --stage final` |
 | SLVT share | 28% at most | 1.9% engine, 1.8% combiner, 2.2% tile | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`) |
 | IR-drop shares | 2.5% through the levels | engine and tile 1.76%, combiner and tile 1.21% | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`) |
-| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.14%, tile 1.07% VDD and 0.87% VSS fed at the bump sites | combiner 0.14%, tile 1.07% VDD and 0.87% VSS at the bump sites | each level's sign-off, ir |
-| Power at TT on the workload | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW, combiner 9.9 mW, tile 129.2 mW in all | combiner 9.9 mW, tile 129.2 mW | each level's sign-off, power |
+| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.14%, tile 1.07% VDD and 0.87% VSS fed at the bump sites; tile of `9b90a5a` 1.11% VDD and 0.98% VSS | combiner 0.14%, tile 1.07% VDD and 0.87% VSS at the bump sites | each level's sign-off, ir |
+| Power at TT on the workload | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW, combiner 9.9 mW, tile 129.2 mW in all; tile of `9b90a5a` 129.8 mW | combiner 9.9 mW, tile 129.2 mW | each level's sign-off, power |
 | DRC, LVS | no error beyond a stock block's | clean at every level (the tile's drc on the windows that sign-off draws) | clean in the combiner and the tile (the tile's drc on the windows that sign-off draws) | each level's sign-off |
 | Overflow depth | the 17th pass overflows | wraps modulo 2^120 | NaN and STATUS.overflow from the 17th pass | bench run `overflow`, [revision B bench](runs/revb_bench.rst) |
 | Cells at first synthesis | engine 22,000, combiner 19,000, top 13,000 | 13,459, 21,806, 27,589 | -- | [first synthesis](runs/first_synthesis.rst), commit `2b7b4b0` |
@@ -138,11 +160,12 @@ notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Known weaknesses
 
-- The tile's layout of the mended register file is not closed: its
-  closure ECO misses setup by 66 ps at SS and leaves port registers up to
-  59.9 ps after the mean arrival, against 46.9 ps
-  ([register file mend run](runs/make_signoff_1_1.rst)). Release 1.0's
-  signed-off layouts hold the register file before the mend.
+- The tile's layout of the mended register file has no SIGNOFF OPEN
+  verdict: in its make signoff the record check failed on the wire length,
+  2.02% above the recorded figure, which was renewed afterwards by a run of
+  the routing and record checks alone; the whole run after the renewal has
+  not run ([second register file mend run](runs/make_signoff_1_2.rst)).
+  Its hold margin is 3.2 ps at FF, against release 1.0's 10.6 ps.
 - A START whose acknowledge falls within two clk_cfg cycles after a core
   reset fell is acknowledged before the core takes it again after the
   reset, so its acknowledge comes ahead of that take. A cfg reset in that
@@ -153,8 +176,9 @@ notes are in [doc/integration.rst](doc/integration.rst).
   clk_cfg edge, and pulses when the traffic job has just ended. Its checks
   of JOB read-back, of a result ahead of its START's acknowledge and of
   res_valid in the reset were not seen to fail.
-- The tile is not signed off in either revision: 13 slew pins at SS
-  remain on link crossings (see the release section and
+- The tile is not signed off in either revision: slew over 0.32 ns
+  remains on link crossing repeaters, 5 pins at SS in the layout of
+  `9b90a5a` and 13 in release 1.0's (see
   [signoff/pending](signoff/pending)).
 - The engine's synthesized netlist names some wires after the source
   file's path, which holds the checkout's folder, so the engine's GDS
