@@ -102,7 +102,7 @@ zgemm_engine                SIGNOFF PASS, 28 passed
 zgemm_combiner              SIGNOFF PASS, 28 passed
 zgemm_combiner_revb         SIGNOFF PASS, 30 passed
 zgemm_tile                  SIGNOFF FAIL, 28 passed; failed: record; open: electrical
-zgemm_tile_revb             no verdict recorded: its ECO was routing when this record was written
+zgemm_tile_revb             no verdict recorded: its sign-off was running when this record was written
 ==========================  ======================================================================
 
 The tile's checks, from its run in this make (29 min at 12 cores)::
@@ -141,11 +141,21 @@ the renewal has not run.
 Not run or not recorded
 -----------------------
 
-Revision B's tile ECO started once the tile's sign-off ended (04:49): it
-added the 9 cells of the STATUS bit 3 read and the synchronizer and
-and was rerouting 36 nets (25 with changed pins, 11 under new cells) at
-05:05, when this record was written; its result and revision B's tile
-sign-off are not recorded here.
+Revision B's tile ECO, rewritten for the mended register file, ran on a
+routed tile for the first time. It started once the tile's sign-off ended
+(04:49) and took 1,466 s at 12 threads::
+
+    eco: 9 cells added, 0 moved, 0 removed
+    eco: 36 nets to reroute, 25 of them with changed pins, 11 under new cells
+    eco: 25 nets to reroute have no guides and get guides over their wires
+    eco: 36 nets routed, 0 router violations
+    revision B: slow setup WNS 7.7 ps, TNS 0.0 ps
+    revision B: fast hold WNS 2.8 ps, TNS 0.0 ps
+
+Its final stage and GDS followed, and revision B's tile sign-off started at
+05:17. Its verdict is not recorded here, since this record landed while it
+ran.
+
 The project's own checks (the floorplan check of every level, the reset
 decode, scan, flat timing, targets, latency and four-state on revision A,
 revision B's checks) and the hand-off views come after revision B's

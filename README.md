@@ -65,7 +65,7 @@ make:
 | `zgemm_combiner` | **SIGNOFF PASS**, 28 checks |
 | `zgemm_combiner_revb` | **SIGNOFF PASS**, 30 checks |
 | `zgemm_tile` | **SIGNOFF FAIL**: 28 checks pass; record fails on the wire length alone (809,995 um against the recorded 793,919, 2.02% apart); electrical open on slew over 0.32 ns on 5 pins at SS (3 at TT and FF), as signoff/pending states |
-| `zgemm_tile_revb` | no verdict recorded: revision B's tile ECO on the new layout (9 cells added) was routing when this README was written |
+| `zgemm_tile_revb` | no verdict recorded: revision B's tile ECO on the new layout added its 9 cells and routed 36 nets with no violation (flow's report: setup +7.7 ps at SS, hold +2.8 ps at FF), and its sign-off was running when this README was written |
 
 The tile's layout meets setup (+6.7 ps at SS) and hold (+3.2 ps at FF,
 +3.3 ps at SS), port skew (31.5 ps at SS against 46.85), clock slew
