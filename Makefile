@@ -51,10 +51,14 @@ checks:
 	tclsh scripts/check_plane_reads.tcl
 
 # Combiner through global placement, floorplan checks and early sign-off of
-# every level, then the register file's core reset decode in the top's netlist
+# every level, then the register file's core reset decode in the top's
+# netlist and the self-test of the ECO repeater procedures on the combiner
 flow-ci:
 	$(FLOW) ci
 	python3 scripts/check_reset_decode.py build/flow/zgemm_tile/1_synth.v
+	mkdir -p build/ci
+	openroad -no_init -no_splash -threads 1 -exit tests/flow/eco_repeat.tcl 2>&1 | tee build/ci/eco_repeat.log
+	grep -q '^eco_repeat test: all passed$$' build/ci/eco_repeat.log
 
 # Every level through global placement
 place:

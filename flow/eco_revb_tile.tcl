@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/eco_common.tcl
+source flow/eco_repeat.tcl
 set start $::env(REVISION_A_DIR)/6_final.odb
 read_db $start
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -143,14 +144,16 @@ set low_bits [add_net u_cfg_regs/eco_status_low]
 set status_terms [add_net u_cfg_regs/eco_status_terms]
 set status_address [add_net u_cfg_regs/eco_status_address]
 set read_value3 [add_net u_cfg_regs/eco_read_value_3]
-add_cell u_cfg_regs/eco_status_high OR4x1_ASAP7_75t_R [list A [lindex $address 7] B [lindex $address 6] \
+# The cells take the names of their nets with the gate's kind added, since
+# a flat netlist cannot hold a cell and a net of the same name
+add_cell u_cfg_regs/eco_status_high_or OR4x1_ASAP7_75t_R [list A [lindex $address 7] B [lindex $address 6] \
     C [lindex $address 5] D [lindex $address 4] Y $high_bits]
-add_cell u_cfg_regs/eco_status_low OR4x1_ASAP7_75t_R [list A [lindex $address 3] B [lindex $address 2] \
+add_cell u_cfg_regs/eco_status_low_or OR4x1_ASAP7_75t_R [list A [lindex $address 3] B [lindex $address 2] \
     C [lindex $address 0] D [port_input cfg_write] Y $low_bits]
-add_cell u_cfg_regs/eco_status_address NOR2x1_ASAP7_75t_R [list A $high_bits B $low_bits Y $status_address]
-add_cell u_cfg_regs/eco_status_terms AND4x1_ASAP7_75t_R [list A [lindex $address 1] B [port_input cfg_req] \
+add_cell u_cfg_regs/eco_status_address_nor NOR2x1_ASAP7_75t_R [list A $high_bits B $low_bits Y $status_address]
+add_cell u_cfg_regs/eco_status_terms_and AND4x1_ASAP7_75t_R [list A [lindex $address 1] B [port_input cfg_req] \
     C $ack_n D $overflow_seen Y $status_terms]
-add_cell u_cfg_regs/eco_read_value_3 AO21x1_ASAP7_75t_R [list A1 $status_terms A2 $status_address \
+add_cell u_cfg_regs/eco_read_value_3_ao AO21x1_ASAP7_75t_R [list A1 $status_terms A2 $status_address \
     B $read_bit3 Y $read_value3]
 [$reference findITerm D] disconnect
 [$reference findITerm D] connect $read_value3
@@ -179,24 +182,25 @@ foreach inst $added {
     $inst setLocation [$reference_box xMin] [$reference_box yMin]
     $inst setPlacementStatus PLACED
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-check_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $added {
-    set box [$inst getBBox]
-    puts [format "eco: %s (%s) at %.2f %.2f um, %.2f um from [$reference getName]" [$inst getName] \
-        [master_of $inst] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {(abs([$box xMin] - [$reference_box xMin]) + abs([$box yMin] - [$reference_box yMin])) / double($dbu)}]]
-}
+
+# Repeat the flag from the combiner's pin to the synchronizer. The pin is
+# on the combiner's north edge, about 240 um of wire from STATUS bit 3 in
+# the south strip, and the combiner's output alone gave 0.459 ns of slew
+# at the first flop at SS, against 0.32 ns. One buffer stands at the pin,
+# and the rest split the path (over the combiner first, then along the
+# strip) into segments of at most 90 um; the link crossings of 158 um miss
+# the limit by a few percent from BUFx16f drivers.
+set pin_point [iterm_point [$combiner findITerm status_overflow]]
+set flop_point [list [$reference_box xMin] [$reference_box yMin]]
+set span [expr {(abs([lindex $pin_point 0] - [lindex $flop_point 0]) + abs([lindex $pin_point 1] - [lindex $flop_point 1])) / double($dbu)}]
+set count [expr {max(0, int(ceil($span / 90.0)) - 1)}]
+set points [concat [list $pin_point] [path_points $pin_point $flop_point $count y]]
+set repeaters [repeat_net $status_overflow [list [[lindex $flops 0] findITerm D]] BUFx4f_ASAP7_75t_R \
+    status_overflow_repeater $points]
+puts [format "eco: status_overflow runs %.1f um from the combiner to [$reference getName] through %d repeaters" \
+    $span [llength $repeaters]]
+require_distinct_names $added
+legalize_added $added 25.0 eco
 
 # Join the flops to the leaf and scan enable of the reference, and shift
 # them in just ahead of it
@@ -249,116 +253,8 @@ set file [open $build/reports/5_eco_revb_nets.txt w]
 puts $file [join [lsort [dict keys $changed]] "\n"]
 close $file
 
-# Return gcell-aligned guide boxes, as {layer x_min y_min x_max y_max} in
-# DBU, over the wires and vias of a net on the signal routing layers
-proc wire_guides {net} {
-    set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    set die [$block getDieArea]
-    set grid_x [[$block getGCellGrid] getGridX]
-    set grid_y [[$block getGCellGrid] getGridY]
-    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-    set bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
-    set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-    set boxes {}
-    set add {{layer a b} {
-        upvar boxes boxes die die grid_x grid_x grid_y grid_y step_x step_x step_y step_y bottom bottom top top
-        set level [$layer getRoutingLevel]
-        if {$level < $bottom || $level > $top} {
-            return
-        }
-        set x0 [expr {[lindex $grid_x 0] + (min([lindex $a 0], [lindex $b 0]) - [lindex $grid_x 0]) / $step_x * $step_x}]
-        set y0 [expr {[lindex $grid_y 0] + (min([lindex $a 1], [lindex $b 1]) - [lindex $grid_y 0]) / $step_y * $step_y}]
-        set x1 [expr {min([lindex $grid_x 0] + ((max([lindex $a 0], [lindex $b 0]) - [lindex $grid_x 0]) / $step_x + 1) * $step_x, [$die xMax])}]
-        set y1 [expr {min([lindex $grid_y 0] + ((max([lindex $a 1], [lindex $b 1]) - [lindex $grid_y 0]) / $step_y + 1) * $step_y, [$die yMax])}]
-        lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1]
-    }}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set previous ""
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
-            apply $add [$decoder getLayer] $point [expr {$previous eq "" ? $point : $previous}]
-            set previous $point
-        } elseif {$op == $::odb::dbWireDecoder_VIA || $op == $::odb::dbWireDecoder_TECH_VIA} {
-            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-            if {$previous ne ""} {
-                apply $add [$via getBottomLayer] $previous $previous
-                apply $add [$via getTopLayer] $previous $previous
-            }
-        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set previous ""
-        }
-    }
-    return [lsort -unique $boxes]
-}
-
-# Revision A's final database comes from the slew stage, whose route kept
-# guides only on the nets that it routed (344 of 38,322). The incremental
-# global route gives new guides only to nets whose pins moved, so a net
-# that is rerouted only because it runs under a new cell or past the new
-# pin would reach the detailed router with neither wires nor guides, and
-# the router skips it (the first run through make lost 8 such nets). Each
-# such net gets guides over its own wires, one gcell wide, once the
-# incremental global route has ended, since that route may clear guides.
-set wire_guided [dict create]
-dict for {name net} $changed {
-    if {![llength [$net getGuides]] && [$net getWire] ne "NULL"} {
-        dict set wire_guided $name [wire_guides $net]
-    }
-}
-puts "eco: [dict size $wire_guided] nets to reroute have no guides and get guides over their wires"
-rename global_route eco_global_route
-proc global_route {args} {
-    eco_global_route {*}$args
-    if {"-end_incremental" ni $args} {
-        return
-    }
-    set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    set count 0
-    dict for {name boxes} $::wire_guided {
-        set net [$block findNet $name]
-        if {[llength [$net getGuides]]} {
-            continue
-        }
-        foreach box $boxes {
-            lassign $box layer_name x0 y0 x1 y1
-            set layer [$tech findLayer $layer_name]
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-        }
-        incr count
-    }
-    puts "eco: $count nets got guides over their old wires"
-}
-# Revision A's final database comes from the slew stage, whose route left
-# guides only on the nets that it routed. The router can rip up a
-# neighbour without guides and leave it without wires (FLW-0182). Such nets
-# go to eco_extra_nets.txt, and the stage starts again with them rerouted
-# too, as after a pin without access point.
-if {[catch {route_changed_nets $changed $build/reports/5_eco_revb_drc.rpt} message]} {
-    if {![string match "*FLW-0182*" $message] && ![regexp {nets have no wires} $message]} {
-        error $message
-    }
-    set unrouted {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" &&
-            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend unrouted [$net getName]
-        }
-    }
-    if {![llength $unrouted]} {
-        error $message
-    }
-    set channel [open $::env(BUILD_DIR)/eco_extra_nets.txt a]
-    puts $channel [join $unrouted "\n"]
-    close $channel
-    utl::error FLW 183 "[llength $unrouted] nets lost their wires, first [lindex $unrouted 0]; they go to $::env(BUILD_DIR)/eco_extra_nets.txt"
-}
-set violations $message
+guide_from_wires $changed eco
+set violations [route_or_list $changed $build/reports/5_eco_revb_drc.rpt]
 if {$violations} {
     utl::error FLW 169 "the detailed route left $violations violations"
 }

@@ -27,7 +27,16 @@ SLEW_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/slew.mk)
 ifneq ($(SLEW_SETTINGS),)
 include $(SLEW_SETTINGS)
 endif
-export FINAL_INPUT = $(if $(SLEW_SETTINGS),5_slew,5_eco)
+# A level with split settings then drives the far loads of its long nets
+# near the slew limit through repeaters, in a stage after the slew stage
+SPLIT_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/split.mk)
+ifneq ($(SPLIT_SETTINGS),)
+ifeq ($(SLEW_SETTINGS),)
+$(error $(LEVEL) has split settings but no slew settings)
+endif
+include $(SPLIT_SETTINGS)
+endif
+export FINAL_INPUT = $(if $(SPLIT_SETTINGS),5_split,$(if $(SLEW_SETTINGS),5_slew,5_eco))
 
 NUM_CORES ?= 8
 export NUM_CORES
@@ -78,7 +87,7 @@ define openroad_stage
 	cd $(ROOT) && $(TIME) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(B)/logs/$(2).log
 endef
 
-.PHONY: synth floorplan tapcell pdn place cts global_route route eco slew final gds abstract check FORCE
+.PHONY: synth floorplan tapcell pdn place cts global_route route eco slew split final gds abstract check FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 tapcell: $(B)/2_tapcell.odb
@@ -89,6 +98,7 @@ global_route: $(B)/5_global_route.odb
 route: $(B)/5_route.odb
 eco: $(B)/5_eco.odb
 slew: $(B)/5_slew.odb
+split: $(B)/5_split.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 abstract: $(B)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(LEVEL)_$(corner).lib)
@@ -168,6 +178,13 @@ $(B)/5_slew.stamp: $(B)/5_eco.stamp $(FLOW_DIR)/eco_slew.tcl $(FLOW_DIR)/eco_com
 
 $(B)/5_slew.odb: $(B)/5_slew.stamp | $(B)/5_eco.odb
 	$(call openroad_stage,eco_slew,5_slew)
+
+$(B)/5_split.stamp: $(B)/5_slew.stamp $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_repeat.tcl $(FLOW_DIR)/eco_common.tcl \
+		$(SPLIT_SETTINGS) FORCE
+	$(stamp)
+
+$(B)/5_split.odb: $(B)/5_split.stamp | $(B)/5_slew.odb
+	$(call openroad_stage,eco_split,5_split)
 
 $(B)/6_final.stamp: $(B)/$(FINAL_INPUT).stamp $(FLOW_DIR)/final.tcl FORCE
 	$(stamp)

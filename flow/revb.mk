@@ -82,7 +82,7 @@ $(B)/1_synth.v: $(REVB_RTL_STAMP) $(SETTINGS)
 # a pin without an access point (FLW-0183), with that pin's net rerouted too.
 # Any other failure, and a third FLW-0183, fails the stage.
 $(B)/5_eco.odb: $(REVISION_A_DIR)/6_final.stamp $(REVISION_A_DIR)/scan_chains.tsv $(SETTINGS) \
-		$(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(ECO_SCRIPT).tcl $(FLOW_DIR)/eco_common.tcl $(BLOCK_LEFS) $(BLOCK_LIBS) | $(REVISION_A_DIR)/6_final.odb
+		$(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(ECO_SCRIPT).tcl $(FLOW_DIR)/eco_common.tcl $(if $(BLOCK_LEFS),$(FLOW_DIR)/eco_repeat.tcl) $(BLOCK_LEFS) $(BLOCK_LIBS) | $(REVISION_A_DIR)/6_final.odb
 	@mkdir -p $(B)/logs $(B)/reports
 	@echo "$(LEVEL): running the revision B ECO"
 	rm -f $(B)/eco_extra_nets.txt

@@ -1,0 +1,259 @@
+# Split stage: repeaters on the long nets that come near the slew limit
+#
+# The slew stage sizes drivers, but a net whose wire dominates its delay
+# keeps its slew with the largest driver: the tile's link crossings of
+# about 158 um over the middle column, driven by BUFx16f, and the link
+# flops' 94 um connections over an engine, driven by an SDFHx1, missed the
+# 0.32 ns limit at SS by up to 6%. This stage drives the far loads of each
+# such net through buffers spread along the path from the driver, and
+# routes the changed nets alone.
+#
+# The plan session times the slew stage's database and writes the plan.
+# The route session (SPLIT_ROUTE) applies it to a fresh copy of that
+# database, routes, writes the database, and then times it and keeps it
+# only when it is clean, has fewer slew misses and no hold miss.
+# SPLIT_PLAN_ONLY stops after the plan, for a look at it.
+
+source flow/load.tcl
+source flow/eco_common.tcl
+source flow/eco_repeat.tcl
+
+set input 5_slew
+set plan_file $build/5_split_plan.tcl
+# A pin within 1% of its limit counts as a miss, as in the slew stage
+set guard 0.01
+
+proc open_input {} {
+    read_db $::build/$::input.odb
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc time_design {spef label} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
+    report_figures $label
+}
+
+if {[info exists ::env(SPLIT_ROUTE)]} {
+    open_input
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    source $plan_file
+    set cells [cell_places]
+    set net_pins [net_pin_lists]
+
+    start_incremental_route
+
+    # Release the nets that placement planned, as the slew stage does
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+
+    # Apply the plan
+    set index 0
+    foreach entry $plan {
+        lassign $entry name loads points
+        set net [$block findNet $name]
+        require {$net ne "NULL"} "no net $name"
+        set iterms {}
+        foreach load $loads {
+            lassign $load inst_name pin
+            set inst [$block findInst $inst_name]
+            require {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} "no pin $inst_name/$pin"
+            set iterm [$inst findITerm $pin]
+            require {[$iterm getNet] eq $net} "$inst_name/$pin is not on $name"
+            lappend iterms $iterm
+        }
+        incr index
+        repeat_net $net $iterms $::env(SPLIT_MASTER) split_repeater_$index $points
+    }
+    require_distinct_names $added
+    legalize_added $added $::env(SPLIT_LEGALIZE_UM) split
+    count_changes $cells
+
+    # Route the nets whose pins changed or moved, and the nets whose M1 or
+    # M2 wires cross a new cell, since they may run over its pins
+    set changed [changed_nets $cells $net_pins]
+    set connected [dict size $changed]
+    set outlines [lmap inst $added {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set changed [add_nets_near $changed {M1 M2} $outlines]
+    puts "split: [dict size $changed] nets to reroute, [expr {[dict size $changed] - $connected}] of them under new cells"
+    guide_from_wires $changed split
+    set violations [route_or_list $changed $build/reports/5_split_drc.rpt]
+    if {$violations} {
+        utl::error FLW 189 "the split stage's route left $violations violations"
+    }
+
+    # Write the database before extraction, which drops the router's
+    # patches, then time it
+    write_db $build/5_split.odb.tmp
+    time_design $build/5_split.spef "split"
+    report_level_figures
+    set opens [open_drivers]
+    foreach name [lrange $opens 0 9] {
+        puts "split: open at driver $name"
+    }
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    set misses [pins_near_limit max_slew [expr {1 - $guard}]]
+    set capacitance_misses [pins_near_limit max_capacitance [expr {1 - $guard}]]
+    puts [format "split: %d open nets, %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps (before: %d slew misses, setup %.1f ps, hold %.1f ps)" \
+        [llength $opens] [dict size $misses] [dict size $capacitance_misses] $setup $hold \
+        $misses_before $setup_before $hold_before]
+    dict for {pin entry} $misses {
+        puts [format "split: slew miss %s %.1f ps (limit %.1f ps)" $pin [lindex $entry 1] [lindex $entry 0]]
+    }
+    set failures {}
+    if {[llength $opens]} {
+        lappend failures "[llength $opens] open nets, first at [lindex $opens 0]"
+    }
+    if {[dict size $misses] && [dict size $misses] >= $misses_before} {
+        lappend failures "[dict size $misses] slew misses against $misses_before before"
+    }
+    if {[dict size $capacitance_misses]} {
+        lappend failures "[dict size $capacitance_misses] capacitance misses"
+    }
+    if {$hold < 0} {
+        lappend failures "a hold miss of $hold ps"
+    }
+    if {$setup < 0 && $setup < $setup_before} {
+        lappend failures "a setup miss of $setup ps"
+    }
+    if {[llength $failures]} {
+        utl::error FLW 190 "the split stage left [join $failures {, }]"
+    }
+    file rename -force $build/5_split.odb.tmp $build/5_split.odb
+    puts "wrote $build/5_split.odb"
+    exit
+}
+
+# Plan session: time the slew stage's database
+file delete $build/eco_extra_nets.txt
+open_input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+time_design $build/5_split_input.spef "slew stage"
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+set misses_before [dict size [pins_near_limit max_slew [expr {1 - $guard}]]]
+set near [pins_near_limit max_slew $::env(SPLIT_SLEW)]
+puts [format "split: %d slew misses, %d pins over %.0f%% of the limit, setup %.1f ps, hold %.1f ps" \
+    $misses_before [dict size $near] [expr {100 * $::env(SPLIT_SLEW)}] $setup_before $hold_before]
+
+# Take each net of those pins once, with its driver
+set nets [dict create]
+dict for {pin entry} $near {
+    set sta_net [get_nets -quiet -of_objects [sta::find_pin $pin]]
+    require {[llength $sta_net]} "no net at $pin"
+    set net [sta::sta_to_db_net $sta_net]
+    dict lappend nets [$net getName] [list $pin {*}$entry]
+}
+
+# Plan the buffers of each net. The loads farther than SPLIT_NEAR_UM from
+# the driver go behind the buffers, which stand evenly along the path from
+# the driver to their centre, x first, one for every SPLIT_SEGMENT_UM of
+# that path and at least one. A buffer whose place lies more than
+# SPLIT_DEPTH_UM inside a partition or macro goes back along the path
+# towards the driver until it is that near the edge, since the legalizer
+# would otherwise take it far off the path.
+set plan {}
+set near_um $::env(SPLIT_NEAR_UM)
+set span_um $::env(SPLIT_SPAN_UM)
+set segment_um $::env(SPLIT_SEGMENT_UM)
+set outlines [block_outlines]
+set limit [expr {round($::env(SPLIT_DEPTH_UM) * $dbu)}]
+dict for {name pins} $nets {
+    set net [$block findNet $name]
+    set worst [lindex [lsort -real -decreasing -index 2 $pins] 0]
+    set what [format "%s (worst %s %.1f ps)" $name [lindex $worst 0] [lindex $worst 2]]
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+        puts "split: $what is a clock or port net, left alone"
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    require {$driver ne ""} "net $name has no driver"
+    set from [iterm_point $driver]
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [iterm_point $iterm] x y
+        if {(abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])) / double($dbu) > $near_um} {
+            lappend far $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {![llength $far]} {
+        puts "split: $what has no load farther than $near_um um from its driver, left alone"
+        continue
+    }
+    set to [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+    set span [expr {(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / double($dbu)}]
+    if {$span < $span_um} {
+        puts [format "split: %s spans %.1f um, under %.1f um, left alone" $what $span $span_um]
+        continue
+    }
+    set count [expr {max(1, int(ceil($span / $segment_um)) - 1)}]
+    set points {}
+    set length [expr {round($span * $dbu)}]
+    for {set k 1} {$k <= $count} {incr k} {
+        lappend points [point_off_blocks $from $to [expr {$length * $k / ($count + 1)}] x $outlines $limit]
+    }
+    lappend plan [list $name [lmap iterm $far {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] $points]
+    set driver_inst [$driver getInst]
+    puts [format "split: %s from %s (%s): %d of %d loads over %.1f um, buffers at %s um" $what \
+        [$driver_inst getName] [[$driver_inst getMaster] getName] [llength $far] [llength $loads] $span \
+        [join [lmap point $points {format "%.1f,%.1f" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]}] { }]]
+}
+puts "split: [llength $plan] nets to split"
+set channel [open $plan_file w]
+puts $channel "set plan {$plan}"
+puts $channel "set misses_before $misses_before"
+puts $channel "set setup_before $setup_before"
+puts $channel "set hold_before $hold_before"
+close $channel
+if {[info exists ::env(SPLIT_PLAN_ONLY)]} {
+    exit
+}
+if {![llength $plan]} {
+    puts "split: nothing to split, the slew stage's database stands"
+    file copy -force $build/$input.odb $build/5_split.odb
+    exit
+}
+
+# Route and check in a session of its own, since this one's extraction
+# dropped the router's patches. The session starts again, up to three
+# times, when the router stops on a pin without an access point or leaves
+# nets without wires (FLW-0183), with those nets rerouted too.
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {exec env SPLIT_ROUTE=1 openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \
+        >@ stdout 2>@ stderr} message]
+    if {!$failed} {
+        break
+    }
+    if {$attempt == 3 || ![file exists $build/eco_extra_nets.txt]} {
+        utl::error FLW 191 "the split stage's route failed: $message"
+    }
+    puts "split: routing again with the nets of $build/eco_extra_nets.txt"
+}

@@ -1,0 +1,22 @@
+# Tile split stage settings (flow/eco_split.tcl)
+
+# After the slew stage, five link pins stood over the 0.32 ns slew limit
+# at SS by sign-off's extraction (worst 0.338 ns): three crossings of
+# about 158 um over the middle column driven by BUFx16f or BUFx8, whose
+# wire the largest driver cannot take back, and two link flops' 94 um
+# connections over an engine driven by an SDFHx1. Every net with a pin
+# over 95% of its limit and loads more than 60 um from its driver gets a
+# buffer for each 90 um of that path, at least one; loads within 20 um of
+# the driver stay on it. The plan of the slew stage's database takes 73
+# nets (136 pins) at 95% and 361 at 85%, nearly all link nets. A buffer whose place
+# lies more than 12 um inside a partition or a macro goes back along the
+# path towards the driver until it is 12 um from the edge, and the
+# legalizer takes it to the nearest free row; a buffer that it takes more
+# than 25 um away fails the stage.
+export SPLIT_SLEW = 0.95
+export SPLIT_NEAR_UM = 20
+export SPLIT_SPAN_UM = 60
+export SPLIT_SEGMENT_UM = 90
+export SPLIT_MASTER = BUFx8_ASAP7_75t_R
+export SPLIT_DEPTH_UM = 12
+export SPLIT_LEGALIZE_UM = 25

@@ -251,7 +251,7 @@ sign-off. The picture script also needs ImageMagick's `convert`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The continuous-integration run: model tests, the case check, lock, design, bench, mutants and coverage through `signoff` for revision A and for revision B, the latency, four-state and plane read order checks, the combiner and the engine through global placement with the combiner's floorplan check, the early sign-off of every level, and the register file's core reset decode in the top's netlist (48 minutes at NUM_CORES=3 beside a layout run) |
+| `make test` | The continuous-integration run: model tests, the case check, lock, design, bench, mutants and coverage through `signoff` for revision A and for revision B, the latency, four-state and plane read order checks, the combiner and the engine through global placement with the combiner's floorplan check, the early sign-off of every level, the register file's core reset decode in the top's netlist, and the self-test of the ECO repeater procedures on the combiner's placed database (48 minutes at NUM_CORES=3 beside a layout run) |
 | `make place` | Every level through global placement (the top needs the routed partitions' views) |
 | `make final` | Every level to GDS, with the partitions' LEF and Liberty views |
 | `make final-revb` | Revision B's combiner and tile, by ECO on revision A's routed layouts |
