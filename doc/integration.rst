@@ -152,7 +152,8 @@ For each job:
 4. Read STATUS. If refused is 1 the shape was not accepted (P > 1 and
    R·C > 128), and no beat is taken. Where a core reset came with the
    START, read until core_in_reset is 0 first, since a start that the
-   reset aborted before its acknowledge is taken again after the reset.
+   reset aborted before its acknowledge is taken again after the reset;
+   the first read that shows core_in_reset at 0 shows that start.
 5. Let the source stream the operands and the sink take the results. busy
    falls once the last result has been taken.
 

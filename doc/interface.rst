@@ -175,7 +175,9 @@ a STATUS read acknowledged at the first or second clk_cfg edge after it
 returns the previous value, a read at the third edge returns either value,
 and every read from the fourth edge returns the new value. From the
 acknowledge of a START on, STATUS shows that start. busy reads 1 until the
-job's last result has been taken, and then returns to 0. A refused start
+job's last result has been taken, and then returns to 0: the core clears it
+at the second clk_core edge after the edge at which the last result is
+taken, and the read timing above counts from that edge. A refused start
 leaves busy at 0 and sets refused, which stays 1 until the next start is
 taken. A core reset clears busy and refused at the first clk_core edge after
 rst_core_n falls.
@@ -186,8 +188,13 @@ cleared at the fourth edge after rst_core_n rises. Each of these edges can be
 one later where rst_core_n changes within the setup window of an edge. A
 STATUS read acknowledged from the third edge after the fall up to and
 including the fourth edge after the rise returns 1, so even a core reset
-shorter than a clk_cfg cycle is seen. The same copy holds JOB and START
-accesses. An access first sampled at the first or second edge after the fall
+shorter than a clk_cfg cycle is seen. After a core reset that cut off a
+START (Where requests meet, core reset while a START waits), core_in_reset
+reads 1 for longer: until the core has taken that START again and its
+answer, busy or refused, has crossed into clk_cfg. The first read that then
+shows core_in_reset at 0 shows that start as any read after a START's
+acknowledge does. The copy of the core reset alone, without that
+extension, holds JOB and START accesses. An access first sampled at the first or second edge after the fall
 is served as usual, a later one waits, and a waiting access is acknowledged
 from the fifth edge after the rise (Where requests meet gives the outcome).
 The copy clears two edges after the register file's synchronizer of
@@ -279,8 +286,10 @@ Where requests meet
        A START acknowledged at the first or second clk_cfg edge after
        rst_core_n falls, before core_in_reset shows the reset, was taken by
        the core before the reset. It is taken again after the reset and runs
-       with the values written, and STATUS.busy reads 1 for it in every read
-       that shows core_in_reset at 0.
+       with the values written. STATUS.core_in_reset reads 1 until the
+       core's answer to it has crossed, so every read that shows
+       core_in_reset at 0 shows that start: busy at 1 for an accepted shape,
+       refused at 1 and busy at 0 for a refused one.
    * - START before the core has withdrawn its last acknowledge
      - The write waits until the acknowledge is seen low, then proceeds as
        above.
@@ -374,10 +383,12 @@ The first access after each reset is handled as follows:
 
 * After a core reset, an operand beat offered in the first clk_core cycle is
   not taken, because op_ready stays 0 until a start is taken. A result sink
-  that is ready sees no result. A JOB or START request in the first four
-  clk_cfg cycles after rst_core_n rises waits, and is acknowledged from the
-  fifth edge after the rise. A STATUS read in those cycles is answered at
-  once and shows core_in_reset at 1.
+  that is ready sees no result. A JOB or START request first sampled from
+  the third clk_cfg edge after rst_core_n falls waits, and is acknowledged
+  from the fifth edge after the rise. A STATUS read is answered at once,
+  and one acknowledged from the third edge after the fall up to the fourth
+  edge after the rise shows core_in_reset at 1 (later where a START was cut
+  off, as STATUS fields gives).
 * After a cfg reset, cfg_ack stays 0 until the synchronized reset is released
   two clk_cfg edges after rst_cfg_n rises. A request held across the release
   is then answered as a new request by the usual rules, so a held START

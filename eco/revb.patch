@@ -194,17 +194,17 @@
      // Register the reset flag that the core waits for
      always @(posedge clk_cfg) begin
          core_reset_seen <= core_in_reset;
-@@ -169,11 +177,11 @@
-     // Show a start that waits to be taken again as busy once the reset ends
-     assign busy_read = busy_seen | (retake & !core_reset_cfg);
+@@ -172,11 +180,11 @@
+     // core_in_reset at 0 shows that start as the core took it
+     assign in_reset_read = core_reset_cfg | retake;
  
 -    // Read back; bit 3 of STATUS is reserved for the overflow flag
 +    // Read back
      always @(*) begin
          case (cfg_addr)
              8'h00: read_value = {7'd0, job};
--            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_read};
-+            8'h02: read_value = {28'd0, overflow_seen, refused_seen, core_reset_cfg, busy_read};
+-            8'h02: read_value = {28'd0, 1'b0, refused_seen, in_reset_read, busy_seen};
++            8'h02: read_value = {28'd0, overflow_seen, refused_seen, in_reset_read, busy_seen};
              default: read_value = 32'd0;
          endcase
      end

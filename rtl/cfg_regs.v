@@ -40,7 +40,7 @@ module cfg_regs (
     wire        start_arm;
     wire        start_done;
     wire        retake_done;
-    wire        busy_read;
+    wire        in_reset_read;
 
     reg  [24:0] job;
     reg         start_armed;
@@ -166,14 +166,17 @@ module cfg_regs (
         end
     end
 
-    // Show a start that waits to be taken again as busy once the reset ends
-    assign busy_read = busy_seen | (retake & !core_reset_cfg);
+    // Read core_in_reset as 1 also while a START that a core reset cut off
+    // waits to be taken again, until the core's answer to it (busy or
+    // refused) has crossed, so that the first read that shows
+    // core_in_reset at 0 shows that start as the core took it
+    assign in_reset_read = core_reset_cfg | retake;
 
     // Read back; bit 3 of STATUS is reserved for the overflow flag
     always @(*) begin
         case (cfg_addr)
             8'h00: read_value = {7'd0, job};
-            8'h02: read_value = {28'd0, 1'b0, refused_seen, core_reset_cfg, busy_read};
+            8'h02: read_value = {28'd0, 1'b0, refused_seen, in_reset_read, busy_seen};
             default: read_value = 32'd0;
         endcase
     end
