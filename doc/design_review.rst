@@ -512,3 +512,26 @@ configuration from the requirements.
      - make test runs make function-revb.
      - make test
      - passed (make test at commit 11fa5a5, run at NUM_CORES=3)
+   * - 6
+     - A refused START (JOB = 0x0001080F) is acknowledged at the first
+       clk_cfg edge after a core reset of 236 ps falls, so it is taken again
+       after the reset. The first STATUS read that shows core_in_reset at 0
+       returns busy 1 and refused 0, because busy read 1 for a start that
+       waits to be taken again, and the refusal crosses only three cycles
+       later. A driver that follows the integration notes takes the job as
+       accepted and waits for results that never come.
+     - high
+     - core_in_reset reads 1 until the core has taken such a start again
+       and its answer has crossed, and busy reads the core's busy alone. The
+       core shows busy for the eight clk_core cycles of a refused start's
+       setup, so busy counts as the answer only once it has been seen at
+       three clk_cfg edges in a row. The interface gives the new edge.
+     - bench run reset_core (a START cut off by a 236 ps core reset, accepted
+       and refused shape, acknowledged at the first and at the second
+       clk_cfg edge after the fall, at 19 positions, STATUS read back to back
+       from the acknowledge and from one cycle later) and the bench's
+       register port monitor of core_in_reset
+     - failed on the register file of commit 18abb7d (114 errors) and on a
+       first mend that took busy as the answer at once (38 errors, the
+       refused shape read busy 1 at 19 positions), passed on the RTL of this
+       commit in both revisions

@@ -181,7 +181,7 @@
      wire        access;
      wire        job_selected;
      wire        start_selected;
-@@ -89,6 +91,12 @@
+@@ -92,6 +94,12 @@
          .data_out (refused_seen)
      );
  
@@ -194,7 +194,7 @@
      // Register the reset flag that the core waits for
      always @(posedge clk_cfg) begin
          core_reset_seen <= core_in_reset;
-@@ -172,11 +180,11 @@
+@@ -185,11 +193,11 @@
      // core_in_reset at 0 shows that start as the core took it
      assign in_reset_read = core_reset_cfg | retake;
  

@@ -40,6 +40,7 @@ module cfg_regs (
     wire        start_arm;
     wire        start_done;
     wire        retake_done;
+    wire        busy_settled;
     wire        in_reset_read;
 
     reg  [24:0] job;
@@ -48,6 +49,8 @@ module cfg_regs (
     reg         held_first;
     reg         held_second;
     reg         retake;
+    reg         busy_seen_1;
+    reg         busy_seen_2;
     reg  [31:0] read_value;
 
     // Stretch even a short core reset to two clk_cfg edges
@@ -142,7 +145,17 @@ module cfg_regs (
     // reset that fell before the acknowledge shows in core_reset_cfg within
     // them, and the core has then dropped the start, so the request stays
     // until the core takes the start again after the reset.
-    assign retake_done = retake & !core_reset_cfg & start_ack_seen & (busy_seen | refused_seen);
+    assign retake_done = retake & !core_reset_cfg & start_ack_seen & (busy_settled | refused_seen);
+
+    // The core shows busy for a refused start too, for the eight clk_core
+    // cycles of its job setup, which is under two clk_cfg cycles. Busy seen
+    // at three edges in a row therefore belongs to an accepted start.
+    always @(posedge clk_cfg) begin
+        busy_seen_1 <= busy_seen & !core_reset_cfg;
+        busy_seen_2 <= busy_seen_1;
+    end
+
+    assign busy_settled = busy_seen & busy_seen_1 & busy_seen_2;
 
     always @(posedge clk_cfg) begin
         if (!rst_n) begin

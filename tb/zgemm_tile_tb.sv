@@ -67,6 +67,13 @@ module zgemm_tile_tb;
   localparam real CORE_TIE = 0.0005;
   localparam real TIE_SHIFT = 0.002;
   localparam int UNSEEN_EDGES = 2;
+  localparam int RETAKE_EDGES = 10;
+  localparam int START_EDGES = 4;
+  localparam real CUT_OFF_PULSE = 0.236;
+  localparam real CUT_OFF_FIRST = 0.25;
+  localparam real CUT_OFF_STEP = 0.25;
+  localparam int CUT_OFF_STEPS = 19;
+  localparam int CUT_OFF_READS = 4;
   localparam int STATUS_WORDS = 3 * MAX_JOBS;
 
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
@@ -228,6 +235,14 @@ module zgemm_tile_tb;
   int sweep_ack_fewest;
   int sweep_ack_most;
   int sweep_skipped;
+
+  // START cut off by a core reset
+  longint core_rise_edge;
+  bit retake_open;
+  longint retake_ack_edge;
+  int cut_off_placed [2][3][2];
+  logic [15:0] cut_off_words [2][3][2];
+  int cut_off_missed;
 
   // Revision and overflow status
   string revision;
@@ -628,7 +643,10 @@ module zgemm_tile_tb;
   end
 
   always @(posedge rst_core_n)
-    if (core_rise_at[core_pulse] == NEVER) core_rise_at[core_pulse] = $realtime;
+    if (core_rise_at[core_pulse] == NEVER) begin
+      core_rise_at[core_pulse] = $realtime;
+      core_rise_edge = cfg_edge_count;
+    end
 
   always @(posedge rst_cfg_n) cfg_rise_time = $realtime;
 
@@ -643,6 +661,22 @@ module zgemm_tile_tb;
     return cfg_edge_at[count % CFG_EDGES_KEPT];
   endfunction
 
+  // Count the kept clk_cfg edges after a time, up to the given edge.
+  function automatic int edges_after(realtime at, longint edge_number);
+    int count = 0;
+    for (int back = 0; back < CFG_EDGES_KEPT - 1; back++)
+      if (cfg_edge_at_count(edge_number - back) > at) count++;
+    return count;
+  endfunction
+
+  // Check whether a START acknowledged at this edge was cut off by the last core reset. A fall within
+  // RESET_GUARD of an edge may be seen one edge later.
+  function automatic bit cut_off_at(longint ack_edge);
+    realtime fall = core_fall_at[core_pulse];
+    if (fall < 0.0) return 0;
+    return edges_after(fall + RESET_GUARD, ack_edge) <= UNSEEN_EDGES && edges_after(fall - RESET_GUARD, ack_edge) >= 1;
+  endfunction
+
   // The register file's copy of the core reset is set at the second clk_cfg edge after rst_core_n
   // falls and cleared at the fourth after it rises, and cfg_rdata and the decision to acknowledge
   // take the copy from the edge before cfg_ack rises. An acknowledge seen at edge n therefore
@@ -650,8 +684,16 @@ module zgemm_tile_tb;
   // may be taken one edge later, so such a read is accepted either way.
   // A reset synchronizer clocked by clk_cfg asserts at once and releases at the second clk_cfg edge
   // after its input rises, and cfg_sync_reset keeps its state from the edge before.
+  // A START acknowledged at the first or second clk_cfg edge after rst_core_n falls is taken again
+  // after the reset, and STATUS.core_in_reset may then read 1 until its answer has crossed. The first
+  // read that shows 0 ends that wait, and so does a register port reset, which abandons the START.
+  // The copy of the core reset clears by the fifth edge after the rise, the START taken again is
+  // answered within the four edges of a START with nothing to wait for, and a read shows the answer
+  // one edge later, so every read after edge RETAKE_EDGES from the rise must show 0.
   function automatic void check_cfg_edge();
     bit job_address;
+    bit retake_maybe;
+    longint ack_edge;
     logic in_reset;
 
     cfg_edge_at[cfg_edge_count % CFG_EDGES_KEPT] = $realtime;
@@ -661,6 +703,9 @@ module zgemm_tile_tb;
                                        cfg_edge_at_count(cfg_edge_count - 3) - RESET_GUARD);
     job_address = cfg_addr == ADDR_JOB || cfg_addr == ADDR_START;
     in_reset = cfg_rdata[STATUS_CORE_IN_RESET];
+    ack_edge = cfg_edge_count - 1;
+    retake_maybe = retake_open && ack_edge > retake_ack_edge &&
+                   (core_rise_at[core_pulse] == NEVER || ack_edge - core_rise_edge <= RETAKE_EDGES);
     if (cfg_ack !== 1'b0) begin
       if (cfg_ack !== 1'b1)
         error("cfg_ack is unknown");
@@ -676,13 +721,24 @@ module zgemm_tile_tb;
         if (cfg_req && cfg_write && cfg_rdata !== '0)
           error($sformatf("cfg_rdata is %h on a write acknowledge", cfg_rdata));
         if (cfg_req && !cfg_write && cfg_addr == ADDR_STATUS &&
-            !(in_reset === 1'b1 && core_reset_maybe || in_reset === 1'b0 && !core_reset_sure))
-          error($sformatf("STATUS.core_in_reset reads %b, the core reset gives %s", in_reset,
-                          core_reset_sure == core_reset_maybe ? $sformatf("%b", core_reset_sure) : "either"));
+            !(in_reset === 1'b1 && (core_reset_maybe || retake_maybe) || in_reset === 1'b0 && !core_reset_sure))
+          error($sformatf("STATUS.core_in_reset reads %b, the core reset gives %s%s", in_reset,
+                          core_reset_sure == core_reset_maybe ? $sformatf("%b", core_reset_sure) : "either",
+                          retake_open ? $sformatf(", or 1 up to clk_cfg edge %0d after the rise for a START cut off by it (read at edge %0d)",
+                                                  RETAKE_EDGES, ack_edge - core_rise_edge) : ""));
+        if (cfg_req && !cfg_write && cfg_addr == ADDR_STATUS && in_reset === 1'b0 && retake_open &&
+            ack_edge > retake_ack_edge)
+          retake_open = 0;
+        if (cfg_req && cfg_write && cfg_addr == ADDR_START && cfg_wdata[0] && rst_cfg_n && cut_off_at(ack_edge)) begin
+          retake_open = 1;
+          retake_ack_edge = ack_edge;
+        end
         if (cfg_req && rst_cfg_n) cfg_transfers++;
       end
     end
     cfg_ack_before = cfg_ack === 1'b1;
+
+    if (!rst_cfg_n || retake_open && ack_edge > retake_ack_edge && !retake_maybe) retake_open = 0;
 
     // register port synchronizer state at this edge
     cfg_sync_reset = !rst_cfg_n || cfg_rise_time > cfg_edge_time[1];
@@ -1182,6 +1238,9 @@ module zgemm_tile_tb;
 
     // START taken across a short core reset
     run_start_sweep();
+
+    // START cut off by a short core reset, STATUS read back to back
+    run_cut_off_sweep();
   endtask
 
   // A reset change at the very time of a clk_core edge is a race in simulation, so such a pulse
@@ -1221,6 +1280,13 @@ module zgemm_tile_tb;
     cfg_transfer(write, address, data, CFG_TIMEOUT, read_data, done);
     if (!done) fail_now($sformatf("access to register %h cut off by a register port reset", address));
   endtask
+
+  // Check that a read shows the start of the job, which reads busy for an accepted shape until its
+  // last result has been taken, and refused without busy for a refused one.
+  function automatic bit shows_start(logic [31:0] status, int job);
+    if (job_refused(job_word[job])) return status[STATUS_REFUSED] === 1'b1 && status[STATUS_BUSY] === 1'b0;
+    return status[STATUS_REFUSED] === 1'b0 && (status[STATUS_BUSY] === 1'b1 || expect_index >= expect_limit);
+  endfunction
 
   // Write START for the job while the traffic job still has results to send, so that the core
   // takes it once the last of them has left, and pulse the core reset in the clk_core cycle before
@@ -1354,15 +1420,14 @@ module zgemm_tile_tb;
       error($sformatf("START of job %0d acknowledged at %0t, before the core left the reset at %0t", job,
                       start_ack_time, core_release_time));
 
-    // Read STATUS until core_in_reset reads 0. From that read on, a START acknowledged before the
-    // reset showed must read as busy until it is taken again.
+    // Read STATUS until core_in_reset reads 0. A START acknowledged before the reset showed is taken
+    // again, and the first read with core_in_reset at 0 already shows its answer.
     for (poll = 0; unseen && status[STATUS_CORE_IN_RESET] !== 1'b0 && poll < STATUS_POLLS; poll++)
       read_status(status);
     if (unseen && status[STATUS_CORE_IN_RESET] !== 1'b0)
       error($sformatf("STATUS still reads %h after %0d polls", status, STATUS_POLLS));
-    else if (unseen && (job_refused(job_word[job]) ? status[STATUS_BUSY] !== 1'b1 && status[STATUS_REFUSED] !== 1'b1
-                                                    : status[STATUS_BUSY] !== 1'b1 && expect_index < expect_limit))
-      error($sformatf("STATUS reads %h once the core reset is over, with the START of job %0d (%s) to be taken again",
+    else if (unseen && !shows_start(status, job))
+      error($sformatf("STATUS reads %h at the first read with core_in_reset at 0, with the START of job %0d (%s) taken again",
                       status, job, job_text(job)));
     clear_status = status;
 
@@ -1435,6 +1500,241 @@ module zgemm_tile_tb;
     end
     $display("START across a %0.3f ns core reset: %0d waited and ran (acknowledged %0d to %0d clk_cfg edges after the fall), %0d acknowledged at the first or second edge after the fall, %0d after the acknowledge, %0d not placed",
              START_PULSE, sweep_waited, sweep_ack_fewest, sweep_ack_most, sweep_unseen, sweep_after_ack, sweep_skipped);
+  endtask
+
+  // Write START with the core idle and, for edge_number 1 or 2, pulse a short core reset offset ns
+  // into the clk_cfg cycle before the edge that would acknowledge the START edge_number edges after
+  // the fall. STATUS is then read back to back from the acknowledge on, or from one clk_cfg cycle
+  // later, so that both phases of the reads are seen. The first read with core_in_reset at 0 and
+  // every later one must show the start until the job is over.
+  task automatic start_cut_off(input int kind, input int job, input int edge_number, input real offset, input int delay);
+    bit pulse = edge_number > 0;
+    bit before_ack;
+    bit placed;
+    bit done;
+    bit busy_expected;
+    bit busy_known;
+    bit clear_near;
+    int reads_in_reset;
+    int reads_after;
+    longint request_edge;
+    longint anchor_edge;
+    longint start_ack_edge;
+    longint fall_edge;
+    longint rise_edge;
+    longint read_edge;
+    longint first_status_edge;
+    longint clear_edge;
+    longint after_clear;
+    longint limit;
+    longint begun;
+    realtime fall_time;
+    logic [31:0] status;
+    logic [31:0] first_status;
+    string place;
+
+    // JOB, then START with nothing to wait for
+    open_job(job);
+    write_job_register(job);
+    place = pulse ? $sformatf("%0.3f ns core reset %0.3f ns into the clk_cfg cycle before edge %0d after the START's first sample",
+                              CUT_OFF_PULSE, offset, START_EDGES + 1 - edge_number)
+                  : "no reset";
+    place = {place, choose(delay > 0, ", reads from one cycle after the acknowledge", ", reads from the acknowledge")};
+    step = $sformatf("START of job %0d, %s", job, place);
+    @(posedge clk_cfg);
+    #(CFG_DRIVE);
+    request_edge = cfg_edge_count;
+    start_request_time = $realtime;
+    stream_open = 1;
+    start_waiting = 1;
+    fork
+      begin
+        cfg_transfer(1'b1, ADDR_START, 32'h1, START_TIMEOUT, start_read_data, start_acknowledged);
+        start_waiting = 0;
+      end
+    join_none
+
+    // Pulse the reset away from clk_core edges. A START not yet acknowledged is taken again, so its
+    // stream starts over.
+    before_ack = 1;
+    fall_edge = 0;
+    rise_edge = 0;
+    if (pulse) begin
+      fall_time = cfg_edge_at[request_edge % CFG_EDGES_KEPT] + (START_EDGES + 1 - edge_number) * CFG_PERIOD + offset;
+      if (meets_core_edge(fall_time) || meets_core_edge(fall_time + CUT_OFF_PULSE)) fall_time += TIE_SHIFT;
+      #(fall_time - $realtime);
+      rst_core_n = 1'b0;
+      fall_edge = cfg_edge_count;
+      before_ack = start_waiting && cfg_ack !== 1'b1;
+      if (!before_ack)
+        abort_job();
+      else begin
+        if (expect_index != 0) error($sformatf("job %0d sent a result before its START was acknowledged", job));
+        stream_index = 0;
+        beat_taken.delete();
+      end
+      release_seen = 0;
+      fork
+        watch_short_reset();
+      join_none
+      #(CUT_OFF_PULSE);
+      rst_core_n = 1'b1;
+      rise_edge = cfg_edge_count;
+    end
+    wait (!start_waiting || bench_over);
+    if (!start_acknowledged) begin
+      fail_now($sformatf("START of job %0d cut off", job));
+      return;
+    end
+    anchor_edge = pulse ? fall_edge : request_edge + 1;
+    start_ack_edge = ack_cfg_edge - 1;
+    placed = !pulse || before_ack && start_ack_edge - fall_edge == edge_number;
+    if (!pulse && start_ack_edge - anchor_edge != START_EDGES)
+      error($sformatf("START of job %0d with nothing to wait for acknowledged at clk_cfg edge %0d after its first sample",
+                      job, start_ack_edge - anchor_edge));
+
+    // note the clk_cfg edge count where the core clears busy, two clk_core edges after the last result
+    clear_edge = -1;
+    clear_near = 0;
+    if (before_ack && !job_refused(job_word[job]))
+      fork
+        begin
+          wait (expect_index >= expect_limit || !expect_open || bench_over);
+          repeat (2) @(posedge clk_core);
+          clear_near = $realtime - cfg_edge_at[cfg_edge_count % CFG_EDGES_KEPT] < RESET_GUARD ||
+                       cfg_edge_at[cfg_edge_count % CFG_EDGES_KEPT] + CFG_PERIOD - $realtime < RESET_GUARD;
+          clear_edge = cfg_edge_count;
+        end
+      join_none
+
+    // read STATUS back to back
+    if (delay > 0) begin
+      @(posedge clk_cfg);
+      #(CFG_DRIVE);
+    end
+    reads_in_reset = 0;
+    reads_after = 0;
+    first_status = 'x;
+    first_status_edge = 0;
+    limit = 3 * cycle_bound[job] + 5000;
+    begun = core_cycle;
+    forever begin
+      cfg_transfer(1'b0, ADDR_STATUS, '0, RESET_ACCESS_LIMIT, status, done);
+      if (!done) begin
+        fail_now("STATUS read after the START was cut off");
+        return;
+      end
+      check_status_word(status);
+      read_edge = ack_cfg_edge - 1;
+
+      // core reset and the wait for the START's answer
+      if (reads_after == 0 && status[STATUS_CORE_IN_RESET] === 1'b1) begin
+        reads_in_reset++;
+        if (reads_in_reset > 2 * STATUS_POLLS) begin
+          error($sformatf("STATUS still reads %h after %0d reads", status, reads_in_reset));
+          break;
+        end
+        continue;
+      end
+      if (status[STATUS_CORE_IN_RESET] !== 1'b0)
+        error($sformatf("STATUS reads %h after a read with core_in_reset at 0", status));
+      if (reads_after == 0) begin
+        first_status = status;
+        first_status_edge = read_edge;
+      end
+      reads_after++;
+
+      // an aborted job leaves nothing
+      if (!before_ack) begin
+        if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_REFUSED] !== 1'b0)
+          error($sformatf("STATUS reads %h after the START of job %0d and a core reset that aborted it", status, job));
+        if (reads_after >= CUT_OFF_READS) break;
+        continue;
+      end
+
+      // a refused start stays refused
+      if (job_refused(job_word[job])) begin
+        if (!shows_start(status, job))
+          error($sformatf("STATUS reads %h in read %0d with core_in_reset at 0 after the START of job %0d (%s)%s",
+                          status, reads_after, job, job_text(job), choose(pulse, " was taken again", "")));
+        if (reads_after >= CUT_OFF_READS) break;
+        continue;
+      end
+
+      // an accepted start reads busy until the core's clear of busy has crossed
+      after_clear = clear_edge < 0 ? -1 : read_edge - clear_edge;
+      busy_known = after_clear < 3 - clear_near || after_clear >= 4 + clear_near;
+      busy_expected = after_clear < 3;
+      if (status[STATUS_REFUSED] !== 1'b0 || busy_known && status[STATUS_BUSY] !== busy_expected)
+        error($sformatf("STATUS reads %h in read %0d with core_in_reset at 0 after the START of job %0d (%s)%s, %0d of %0d results taken%s",
+                        status, reads_after, job, job_text(job), choose(pulse, " was taken again", ""), expect_index, expect_limit,
+                        after_clear < 0 ? "" : $sformatf(", clk_cfg edge %0d after the core cleared busy", after_clear)));
+      if (busy_known && !busy_expected) break;
+      if (core_cycle - begun > limit) begin
+        error($sformatf("job %0d stopped: %0d of %0d beats and %0d of %0d results after %0d cycles", job,
+                        stream_index, stream_limit, expect_index, expect_limit, limit));
+        abort_job();
+        break;
+      end
+    end
+    if (before_ack && expect_open) jobs_run++;
+    if (pulse) wait (release_seen || bench_over);
+    wait_core_idle($sformatf("after job %0d", job));
+
+    // report the position
+    if (placed && reads_after > 0) begin
+      cut_off_placed[kind][edge_number][delay]++;
+      cut_off_words[kind][edge_number][delay] |= 16'b1 << first_status[3:0];
+      $display("job %0d, %s: START acknowledged at clk_cfg edge %0d after the %s, %0d reads with core_in_reset at 1, the first read with 0 at clk_cfg edge %0d after the %s shows STATUS %h, %0d reads with 0",
+               job, place, start_ack_edge - anchor_edge, choose(pulse, "fall", "first sample"), reads_in_reset,
+               first_status_edge - (pulse ? rise_edge : anchor_edge), choose(pulse, "rise", "first sample"), first_status, reads_after);
+    end
+    else if (placed)
+      $display("job %0d, %s: no read with core_in_reset at 0", job, place);
+    else begin
+      cut_off_missed++;
+      $display("job %0d, %s: START acknowledged at clk_cfg edge %0d after the fall, not the edge wanted", job,
+               place, start_ack_edge - fall_edge);
+    end
+  endtask
+
+  task automatic run_cut_off_sweep();
+    int jobs [2];
+    string words;
+    jobs[0] = ACCEPTED_JOB;
+    jobs[1] = REFUSED_JOB;
+    cut_off_missed = 0;
+    foreach (jobs[kind])
+      for (int delay = 0; delay < 2; delay++)
+        for (int edge_number = 0; edge_number <= UNSEEN_EDGES; edge_number++) begin
+          cut_off_placed[kind][edge_number][delay] = 0;
+          cut_off_words[kind][edge_number][delay] = '0;
+          if (edge_number == 0)
+            start_cut_off(kind, jobs[kind], 0, 0.0, delay);
+          else
+            for (int position = 0; position < CUT_OFF_STEPS && !bench_over; position++)
+              start_cut_off(kind, jobs[kind], edge_number, CUT_OFF_FIRST + position * CUT_OFF_STEP, delay);
+        end
+
+    // every job, edge and read phase must have been reached
+    foreach (jobs[kind])
+      for (int delay = 0; delay < 2; delay++)
+        for (int edge_number = 0; edge_number <= UNSEEN_EDGES; edge_number++) begin
+          words = "";
+          for (int value = 0; value < 16; value++)
+            if (cut_off_words[kind][edge_number][delay][value]) words = {words, $sformatf(" %08h", value)};
+          if (edge_number == 0)
+            $display("START of job %0d (%s) with no reset, reads from %s: STATUS at the first read:%s", jobs[kind],
+                     job_text(jobs[kind]), choose(delay > 0, "one cycle after the acknowledge", "the acknowledge"), words);
+          else
+            $display("START of job %0d (%s) cut off by a %0.3f ns core reset, reads from %s: acknowledged at clk_cfg edge %0d after the fall in %0d of %0d positions, STATUS at the first read with core_in_reset at 0:%s",
+                     jobs[kind], job_text(jobs[kind]), CUT_OFF_PULSE, choose(delay > 0, "one cycle after the acknowledge", "the acknowledge"),
+                     edge_number, cut_off_placed[kind][edge_number][delay], CUT_OFF_STEPS, words);
+          if (cut_off_placed[kind][edge_number][delay] == 0)
+            error($sformatf("no START of job %0d was acknowledged at clk_cfg edge %0d after the fall with reads from %s",
+                            jobs[kind], edge_number, choose(delay > 0, "one cycle after the acknowledge", "the acknowledge")));
+        end
+    $display("START cut off: %0d positions acknowledged at another edge", cut_off_missed);
   endtask
 
   // Abort the job with a short core reset at every offset within one element period before an
@@ -1778,6 +2078,9 @@ module zgemm_tile_tb;
     for (int i = 0; i < CFG_EDGES_KEPT; i++) cfg_edge_at[i] = -1.0;
     core_reset_maybe = 0;
     core_reset_sure = 0;
+    core_rise_edge = 0;
+    retake_open = 0;
+    retake_ack_edge = 0;
     cfg_sync_reset = 0;
     cfg_ack_before = 0;
     fill_unused_job_bits = 0;
@@ -1854,7 +2157,8 @@ module zgemm_tile_tb;
         for (int job = 0; job < job_count; job++) budget += 2 * (3 * cycle_bound[job] + 5000);
         if (test_name == "reset_sweep") budget += ELEMENT_CYCLES * (cycle_bound[0] + 1000);
         if (test_name == "reset_core" && job_count > REFUSED_JOB)
-          budget += 2 * (1 + SWEEP_EDGES * SWEEP_STEPS) * (2 * (cycle_bound[TRAFFIC_JOB] + cycle_bound[ACCEPTED_JOB]) + 2000);
+          budget += 2 * (1 + SWEEP_EDGES * SWEEP_STEPS) * (2 * (cycle_bound[TRAFFIC_JOB] + cycle_bound[ACCEPTED_JOB]) + 2000) +
+                    4 * (1 + UNSEEN_EDGES * CUT_OFF_STEPS) * (2 * cycle_bound[ACCEPTED_JOB] + 2000);
         if (test_name == "overflow" && job_count >= 3) budget += 8 * (3 * cycle_bound[job_count - 3] + 5000);
         fork
           begin
