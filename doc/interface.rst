@@ -191,13 +191,16 @@ including the fourth edge after the rise returns 1, so even a core reset
 shorter than a clk_cfg cycle is seen. After a core reset that cut off a
 START (Where requests meet, core reset while a START waits), core_in_reset
 reads 1 for longer: until the core has taken that START again and its
-answer, busy or refused, has crossed into clk_cfg, and never after the
-tenth clk_cfg edge after rst_core_n rises. The first read that then
-shows core_in_reset at 0 shows that start as any read after a START's
-acknowledge does. The copy of the core reset alone, without that
-extension, holds JOB and START accesses. An access first sampled at the first or second edge after the fall
-is served as usual, a later one waits, and a waiting access is acknowledged
-from the fifth edge after the rise (Where requests meet gives the outcome).
+answer, busy or refused, has crossed into clk_cfg. Every read acknowledged
+after the tenth clk_cfg edge after rst_core_n rises shows it at 0, and the
+first read that shows it at 0 shows that start as any read after a START's
+acknowledge does.
+
+The copy of the core reset, without that extension, holds JOB and START
+accesses. An access first sampled at the first or second edge after the
+fall is served as usual, a later one waits, and a waiting access is
+acknowledged from the fifth edge after the rise (Where requests meet gives
+the outcome).
 The copy clears two edges after the register file's synchronizer of
 rst_core_n, so once core_in_reset reads 0 the synchronizers from the core
 (start acknowledge, busy and refused) hold no value sampled before the core

@@ -153,10 +153,43 @@ routed tile for the first time. It started once the tile's sign-off ended
     revision B: fast hold WNS 2.8 ps, TNS 0.0 ps
 
 Its final stage and GDS followed, and revision B's tile sign-off started at
-05:17. Its verdict is not recorded here, since this record landed while it
-ran.
+05:17. The run ended with the session before it gave a verdict, but the
+checks that had reported show that revision B's tile was not fit for
+sign-off:
 
-The project's own checks (the floorplan check of every level, the reset
-decode, scan, flat timing, targets, latency and four-state on revision A,
-revision B's checks) and the hand-off views come after revision B's
-sign-off in make signoff, and had not run when this record was written.
+- rtl, structure, crossings, equiv, power, ir and frozen stopped on
+  yosys's read of the layout netlist: ``Cannot add cell
+  \u_cfg_regs/eco_read_value_3 because a signal with the same name was
+  already created``. The ECO named five new cells after their output nets,
+  which a flat netlist cannot hold.
+- parasitics failed on the same four names (``4 of 38519 loaded nets have
+  no or partial parasitics``), since the SPEF name map lists cells and nets
+  together.
+- electrical was open on 7 pins at SS, the worst
+  ``u_cfg_regs/u_overflow_sync/stage1$_DFF_P_/D`` at 0.4585 ns. The ECO
+  wired the combiner's overflow pin on its north edge straight to the
+  synchronizer beside STATUS bit 3 in the south strip, about 240 um of wire.
+- placement, size, grid, design, slack and corners passed.
+
+Commit ``18abb7d`` mends both in flow/eco_revb_tile.tcl: the cells carry
+the gate's kind after the net's name, an ECO check fails on a cell named
+as a net, and three BUFx4f repeaters carry the flag from the combiner's
+pin. Neither has run on a routed tile yet.
+
+The project's own checks and the hand-off views come after revision B's
+sign-off in make signoff, and did not run.
+
+Whole tile run after the record renewal
+---------------------------------------
+
+``signoff run signoff/zgemm_tile.toml -j 10`` ran again on this build after
+the renewal (06:29 to 07:34, 3,860 s beside other runs). record passed with its 16 figures,
+and the verdict was SIGNOFF FAIL with 28 checks passed, electrical open on
+the same five slew pins, and levels failed::
+
+    fail zgemm_engine: build/signoff/zgemm_engine/report.json says PASS, but changed since: rtl/cfg_regs.v
+
+The run read the register file from the checkout, which was replaced by
+one of a later commit while it ran, so the levels check saw a register
+file newer than the partitions' reports. The layout and the other figures
+are this record's. The run does not count as the tile's verdict.
