@@ -205,7 +205,9 @@ if {[info exists ::env(SLEW_CHECK)]} {
     if {[dict size $capacitance_misses]} {
         lappend failures "[dict size $capacitance_misses] capacitance misses"
     }
-    if {$hold < 0} {
+    # A hold miss that the closure ECO left may stand, since the split
+    # stage puts delay buffers on it, but the round must not deepen it
+    if {$hold < 0 && $hold < min(0.0, $hold_before) - 1.0} {
         lappend failures "a hold miss of $hold ps"
     }
     if {$setup < 0 && $setup < $setup_before} {
@@ -321,6 +323,7 @@ puts $channel "set edits {$all_edits}"
 puts $channel "set all_edits {$all_edits}"
 puts $channel "set misses_before $misses_before"
 puts $channel "set setup_before $setup_before"
+puts $channel "set hold_before $hold_before"
 close $channel
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {exec env SLEW_ROUTE=1 openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit [info script] \

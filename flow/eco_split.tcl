@@ -6,7 +6,8 @@
 # flops' 94 um connections over an engine, driven by an SDFHx1, missed the
 # 0.32 ns limit at SS by up to 6%. This stage drives the far loads of each
 # such net through buffers spread along the path from the driver, and
-# routes the changed nets alone.
+# routes the changed nets alone. It also puts a delay buffer in front of
+# each endpoint that misses hold.
 #
 # The plan session times the slew stage's database and writes the plan.
 # The route session (SPLIT_ROUTE) applies it to a fresh copy of that
@@ -75,6 +76,15 @@ if {[info exists ::env(SPLIT_ROUTE)]} {
         }
         incr index
         repeat_net $net $iterms $::env(SPLIT_MASTER) split_repeater_$index $points
+    }
+    set index 0
+    foreach entry $hold_plan {
+        lassign $entry inst_name pin point
+        set inst [$block findInst $inst_name]
+        require {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} "no pin $inst_name/$pin"
+        set iterm [$inst findITerm $pin]
+        incr index
+        repeat_net [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R split_hold_$index [list $point]
     }
     require_distinct_names $added
     legalize_added $added $::env(SPLIT_LEGALIZE_UM) split
@@ -227,8 +237,43 @@ dict for {name pins} $nets {
         [join [lmap point $points {format "%.1f,%.1f" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]}] { }]]
 }
 puts "split: [llength $plan] nets to split"
+
+# Plan a delay buffer in front of each endpoint that misses hold, where its
+# setup slack leaves room for the buffer. The closure ECO repairs hold in
+# its buffering round, and where that round is rejected the threshold
+# swaps before it can leave a miss of a picosecond or so.
+set hold_setup_ps [expr {[info exists ::env(SPLIT_HOLD_SETUP_PS)] ? $::env(SPLIT_HOLD_SETUP_PS) : 25}]
+utl::redirectStringBegin
+report_checks -path_delay min -format end -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 -digits 3
+set text [utl::redirectStringEnd]
+set hold_pins [dict create]
+foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin cell required actual slack]} {
+        if {![dict exists $hold_pins $pin] || $slack < [dict get $hold_pins $pin]} {
+            dict set hold_pins $pin $slack
+        }
+    } elseif {![regexp {^(|No paths found\.|min_delay/hold group \S+|\s+Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$} $line]} {
+        utl::error FLW 192 "unexpected line in the hold report: $line"
+    }
+}
+require {[dict size $hold_pins] <= 100} "[dict size $hold_pins] endpoints miss hold, too many for delay buffers"
+set hold_plan {}
+dict for {pin slack} $hold_pins {
+    set setup [get_property [sta::find_pin $pin] slack_max]
+    if {$setup < $hold_setup_ps} {
+        utl::error FLW 193 [format "%s misses hold by %.1f ps and has %.1f ps of setup slack, under the %.1f ps that a delay buffer needs" \
+            $pin [expr {-$slack}] $setup $hold_setup_ps]
+    }
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    lappend hold_plan [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [iterm_point $iterm]]
+    puts [format "split: %s misses hold by %.1f ps, with %.1f ps of setup slack, and gets a delay buffer" \
+        $pin [expr {-$slack}] $setup]
+}
+puts "split: [llength $hold_plan] endpoints to delay"
+
 set channel [open $plan_file w]
 puts $channel "set plan {$plan}"
+puts $channel "set hold_plan {$hold_plan}"
 puts $channel "set misses_before $misses_before"
 puts $channel "set setup_before $setup_before"
 puts $channel "set hold_before $hold_before"
@@ -236,8 +281,8 @@ close $channel
 if {[info exists ::env(SPLIT_PLAN_ONLY)]} {
     exit
 }
-if {![llength $plan]} {
-    puts "split: nothing to split, the slew stage's database stands"
+if {![llength $plan] && ![llength $hold_plan]} {
+    puts "split: nothing to split or delay, the slew stage's database stands"
     file copy -force $build/$input.odb $build/5_split.odb
     exit
 }

@@ -20,3 +20,8 @@ export SPLIT_SEGMENT_UM = 90
 export SPLIT_MASTER = BUFx8_ASAP7_75t_R
 export SPLIT_DEPTH_UM = 12
 export SPLIT_LEGALIZE_UM = 25
+
+# An endpoint that misses hold gets a BUFx2 in front of it where its setup
+# slack is at least 25 ps, which covers the buffer at SS; one with less
+# fails the stage
+export SPLIT_HOLD_SETUP_PS = 25
