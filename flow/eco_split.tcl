@@ -247,12 +247,16 @@ utl::redirectStringBegin
 report_checks -path_delay min -format end -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 -digits 3
 set text [utl::redirectStringEnd]
 set hold_pins [dict create]
+
+# Read the report, which also carries the tool's warning on the two
+# asynchronous clocks
 foreach line [split $text "\n"] {
     if {[regexp {^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin cell required actual slack]} {
         if {![dict exists $hold_pins $pin] || $slack < [dict get $hold_pins $pin]} {
             dict set hold_pins $pin $slack
         }
-    } elseif {![regexp {^(|No paths found\.|min_delay/hold group \S+|\s+Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$} $line]} {
+    } elseif {![regexp {^(|No paths found\.|min_delay/hold group \S+|\s+Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$} $line] &&
+              ![string match {\[WARNING STA-1010\] No common period was found between clocks *} $line]} {
         utl::error FLW 192 "unexpected line in the hold report: $line"
     }
 }
