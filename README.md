@@ -1,7 +1,9 @@
 # ZGEMM tile
 
-Release 1.0 with the register file's mend for a core reset, the tile laid
-out again at commit `9b90a5a`
+Release 1.0 with the register file's mends for a core reset. The tile's
+layout of the mended RTL (commit `9e0fbcf`) has reached the split stage
+after the slew stage and has no final database yet, so the last complete
+layout is that of commit `9b90a5a`, which lacks the last mend.
 
 The ZGEMM tile computes complex FP64 dot products for matrix multiplication
 by integer emulation. Each FP64 significand of a vector is aligned to a shared
@@ -26,65 +28,109 @@ under the M8 and M9 supply mesh.
 
 ## Register file mend
 
-The RTL of this commit mends two faults of the register file across a core
-reset (doc/design_review.rst, section Review of the register file and the
-sign-off configuration, rows 1 and 2). A START whose acknowledge met a
-short core reset could be acknowledged while the core had dropped it, so
-that its job never ran. And the decode of JOB and START accesses took
-core_in_reset, which rises as soon as rst_core_n falls, as data into 78
-inputs of clk_cfg flops (JOB, the snapshot, cfg_ack, cfg_rdata and the start
-request). The register file now decodes and reads a two-flop copy of
-core_in_reset, and it holds each start request for two cycles after the
-acknowledge and requests the start again when the copy shows a reset that
-fell before the acknowledge. The ZGEMM tile interface gives the new edges
-of STATUS.core_in_reset and of the JOB and START accesses.
+The RTL of this commit mends three faults of the register file across a
+core reset (doc/design_review.rst, section Review of the register file and
+the sign-off configuration, rows 1, 2 and 6):
 
-The bench's reset_core run sweeps short core resets between the take and
-the acknowledge of an accepted and a refused START. Run with its error
-limit raised, the sweep fails at 38 positions on the register file of
-release 1.0, at 164 on the first mend alone (commit `f221efb`) and at none
-on this one. In `make test` at commit `11fa5a5`, run on this machine at
-NUM_CORES=3, the function sign-off of both revisions passes, with 30 of 30 mutants and 15 of 20 control mutants
-caught, and 99.41% of lines and 99.07% of branches covered (revision B
-99.42% and 99.09%).
+- A START whose acknowledge met a short core reset could be acknowledged
+  while the core had dropped it, so that its job never ran. The register
+  file now holds each start request for two cycles after the acknowledge
+  and requests the start again when its copy of core_in_reset shows a
+  reset that fell before the acknowledge.
+- The decode of JOB and START accesses took core_in_reset, which rises as
+  soon as rst_core_n falls, as data into 78 clk_cfg flops. It now takes a
+  two-flop copy that changes only at clk_cfg edges.
+- A refused START taken again after such a reset read busy 1 and refused 0
+  in the first read that showed core_in_reset at 0, because busy read 1
+  for a start waiting to be taken again. STATUS.core_in_reset now reads 1
+  until the core's answer to that start has crossed, and busy counts as
+  the answer only once it has been seen at three clk_cfg edges in a row,
+  since the core shows busy for the eight clk_core cycles of a refused
+  start's setup too.
 
-**Layout of the mended RTL.** `make -j4 signoff` ran on a clean clone of
-commit `9b90a5a` with an empty HOME
-([second register file mend run](runs/make_signoff_1_2.rst)). It reused
-the partitions' layouts, whose stage inputs did not change, and built the
-tile again from its clock tree; the clock tree stage drives far leaf
-buffers from buffers beside them and aims the port leaves at a settled
-mean, after the first layout of the mend had left 120 link strip port
-registers up to 98 ps after the mean
-([register file mend run](runs/make_signoff_1_1.rst)). Verdicts of that
-make:
+The ZGEMM tile interface gives the new edges of STATUS.core_in_reset and
+of the JOB and START accesses. The bench's reset_core run sweeps short
+core resets between the take and the acknowledge of an accepted and a
+refused START, and a START cut off by a 236 ps reset and acknowledged at
+the first or the second clk_cfg edge after the fall, with STATUS read back
+to back. Its new checks fail with 114 errors on the register file of
+commit `18abb7d` and with 38 on a first version of the third mend that
+took busy as the answer at once, and pass on this commit in both
+revisions. At commit `9e0fbcf`, run on this machine at NUM_CORES=3 beside
+the layout run, `make function` and `make function-revb` pass with 30 of
+30 mutants and 15 of 20 control mutants caught and 99.41% of lines and
+99.07% of branches covered (revision B 99.42% and 99.09%), and `make
+checks` passes (latency 15 cycles, four-state, plane read order).
+
+**Layout.** `make -j4 signoff` of commit `9e0fbcf` started at 08:55 on
+this machine with an empty HOME, reusing the partitions' layouts, whose
+stage inputs did not change, and building the tile again from synthesis
+([third register file mend run](runs/make_signoff_1_3.rst)). The
+partitions signed off again (engine and combiner 28 checks, revision B's
+combiner 30). The tile's global route had no overflow and its detailed
+route no violation, but its closure ECO kept the threshold swaps with hold
+at -1.3 ps at FF on a staging SRAM's write data pin, after its buffering
+round missed setup by 10.8 ps on the full reroute and was rejected. The
+slew stage rejected every round that missed hold, so the make was stopped
+there, and commit `847d711` changed two stages before it started again
+from the slew stage at 10:44:
+
+- The slew stage keeps a round whose hold miss is no deeper than its
+  input's by more than a picosecond.
+- The tile's split stage (flow/eco_split.tcl, settings
+  flow/zgemm_tile/split.mk), new after the slew stage, puts a BUFx2 in
+  front of every endpoint that misses hold where 25 ps of setup slack
+  covers it. It also gives every net with a pin over 95% of the slew
+  limit and loads more than 60 um from its driver a BUFx8 for each 90 um
+  of path. The changed nets are routed alone, and the result is kept only
+  when it is clean, has fewer slew misses and no hold miss. Its plan on
+  the slew stage's database of commit `9b90a5a` took 73 nets, nearly all
+  link crossings over the middle column and link flops' connections over
+  an engine, whose wire the largest driver cannot take back. A trial of
+  its route beside another layout run was stopped by the kernel for want
+  of memory.
+
+Revision B's tile ECO now names its cells apart from their nets and
+carries the combiner's overflow flag to the synchronizer through three
+BUFx4f repeaters. In the make of commit `9b90a5a` its sign-off could not
+read the layout netlist (a cell named as a net) and found 0.459 ns of slew
+at the synchronizer's first flop
+([second register file mend run](runs/make_signoff_1_2.rst)).
+
+The slew stage took the tile's slew misses from 650 to 100 by the flow's
+extraction, with setup +0.4 ps at SS and hold -1.3 ps at FF. The split
+stage's first run stopped on a warning line in its hold report, and
+commit `30d158c` started the make again from that stage at 12:29. It
+planned repeaters on 114 nets and a delay buffer on the one hold miss,
+and its route came down to 61 violations before the kernel stopped it for
+want of memory, beside the partitions' sign-off runs. So the tile of this
+RTL has no final database, and neither tile has a verdict. The final
+stage, revision B's tile ECO, both tiles' sign-off, the project's own
+checks and the hand-off views have not run on it. signoff/pending still
+names the five slew pins of the layout of commit `9b90a5a`.
+
+The last complete layout, built by the make signoff of commit `9b90a5a`
+([second register file mend run](runs/make_signoff_1_2.rst)), has the
+first two mends only. Its verdicts:
 
 | Configuration | Verdict |
 |---|---|
 | `zgemm_engine` | **SIGNOFF PASS**, 28 checks |
 | `zgemm_combiner` | **SIGNOFF PASS**, 28 checks |
 | `zgemm_combiner_revb` | **SIGNOFF PASS**, 30 checks |
-| `zgemm_tile` | **SIGNOFF FAIL**: 28 checks pass; record fails on the wire length alone (809,995 um against the recorded 793,919, 2.02% apart); electrical open on slew over 0.32 ns on 5 pins at SS (3 at TT and FF), as signoff/pending states |
-| `zgemm_tile_revb` | no verdict recorded: revision B's tile ECO on the new layout added its 9 cells and routed 36 nets with no violation (flow's report: setup +7.7 ps at SS, hold +2.8 ps at FF), and its sign-off was running when this README was written |
+| `zgemm_tile` | not signed off: 28 checks pass, electrical open on slew over 0.32 ns on 5 pins at SS (3 at TT and FF); the whole run after the record's wire length was renewed passed the record check and failed the levels check only because the checkout's register file changed under it |
+| `zgemm_tile_revb` | not signed off: the run ended with the session, and its netlist reads had failed on a cell named as a net |
 
-The tile's layout meets setup (+6.7 ps at SS) and hold (+3.2 ps at FF,
-+3.3 ps at SS), port skew (31.5 ps at SS against 46.85), clock slew
-(39.6 ps at TT), drc, lvs, the drop (1.11% VDD, 0.98% VSS at the bump
-sites), crossings, equivalence and every function check. Its wire length
-moved beyond the record check's 2%, so runs/signoff.csv holds the new
-figure, written by `signoff run --only routing,record --record` on the same
-build; the other 15 recorded figures were within 2%. A whole tile run
-after that renewal, which would give SIGNOFF OPEN on the slew item alone
-if nothing else moved, has not run. **The tile is not signed off.** In
-make signoff the project's own checks (floorplan of every level, reset
-decode, scan, flat timing, targets, latency, four-state and revision B's
-checks) and the hand-off views follow revision B's sign-off, and they had
-not run when this README was written; the hand-off views in the release
-section are release 1.0's.
+That tile meets setup (+6.7 ps at SS) and hold (+3.2 ps at FF, +3.3 ps at
+SS), port skew (31.5 ps at SS against 46.85), clock slew (39.6 ps at TT),
+drc, lvs, the drop (1.11% VDD, 0.98% VSS at the bump sites), crossings,
+equivalence and every function check of its RTL. **The tile is not signed
+off.** The project's own checks and the hand-off views did not run on that
+layout, and the hand-off views in the release section are release 1.0's.
 
 The layouts, figures and hand-off views of the release section below are
-release 1.0's, built from commit `bc25cba`, whose register file still has
-both faults, except where a row of the targets table names the run
+release 1.0's, built from commit `bc25cba`, whose register file has all
+three faults, except where a row of the targets table names the run
 above.
 
 ## Release 1.0
@@ -160,12 +206,24 @@ notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Known weaknesses
 
-- The tile's layout of the mended register file has no SIGNOFF OPEN
-  verdict: in its make signoff the record check failed on the wire length,
-  2.02% above the recorded figure, which was renewed afterwards by a run of
-  the routing and record checks alone; the whole run after the renewal has
-  not run ([second register file mend run](runs/make_signoff_1_2.rst)).
-  Its hold margin is 3.2 ps at FF, against release 1.0's 10.6 ps.
+- No layout of this commit's RTL has a verdict yet. The last complete
+  layout, of commit `9b90a5a`, lacks the third mend, and its hold margin
+  is 3.2 ps at FF, against release 1.0's 10.6 ps
+  ([second register file mend run](runs/make_signoff_1_2.rst)).
+- `make -j4 signoff` starts the partitions' sign-off runs beside the
+  tile's flow. A tile route takes up to 36 GB, and with those runs beside
+  it the machine's 47 GB ran out in the split stage of the third register
+  file mend run.
+- Scan enable nets of clock gates in the operand stream stay over the
+  slew limit by the flow's extraction on the layout of commit `9e0fbcf`
+  (up to 0.394 ns at SS). Their loads lie within 60 um of the driver, so
+  the split stage leaves them alone.
+- The register file takes the core's busy as its answer to a START taken
+  again after a core reset once busy has been seen at three clk_cfg edges
+  in a row. That tells an accepted start from a refused one only while the
+  core's eight-cycle job setup lasts under two clk_cfg cycles, which holds
+  at the specified clocks (0.937 ns and 5.0 ns) and for any clk_core
+  period under 1.25 ns.
 - A START whose acknowledge falls within two clk_cfg cycles after a core
   reset fell is acknowledged before the core takes it again after the
   reset, so its acknowledge comes ahead of that take. A cfg reset in that
@@ -184,7 +242,9 @@ notes are in [doc/integration.rst](doc/integration.rst).
   file's path, which holds the checkout's folder, so the engine's GDS
   from two checkouts in different folders differs in bytes though not in
   size or in any sign-off figure. The tile's GDS, which holds the
-  engine's, differs in the same way.
+  engine's, differs in the same way. The synthesis stamps hash the
+  canonical RTL, whose cell names hold the same path, so a checkout in
+  another folder builds every level again.
 - The flow's own timing reports of revision B's tile (the ECO report, the
   shift-mode report and the hand-off Liberty views) do not find the five
   new synchronizer nets and cells in the parasitics file (STA-1650), since
@@ -194,7 +254,13 @@ notes are in [doc/integration.rst](doc/integration.rst).
   STATUS bit 3. Sign-off extracts its own parasitics and finds them.
 - The slew stage sizes one drive strength a step, five steps a round, and
   counts a miss by the flow's extraction. It adds no buffer, so crossings
-  whose delay is in the wire stay over the limit.
+  whose delay is in the wire stay over the limit. The split stage after it
+  adds repeaters on such nets, but has not yet run to its end.
+- flow/eco_split.tcl repeats the checks of the slew stage's check session,
+  and flow/eco_repeat.tcl's legalization repeats the lock and release of
+  placed cells that the other ECO scripts write out, since moving them
+  into the shared procedures would rerun the tile's closure ECO and slew
+  stage.
 - The tile's ECO places a BUFx4 beside the first repeater where a link
   crossing's middle falls on a macro, a weaker driver than the repeater it
   follows.
@@ -215,9 +281,8 @@ notes are in [doc/integration.rst](doc/integration.rst).
   commit. A copy of the bench with a 0.5 ns core reset pulse, made to
   probe engine 97 and 108 and combiner 107, also failed once without any
   mutant (at sweep offset 1). It may have been the register file's fault
-  that this commit mends, and the probe was not run again. In the draw of
-  commit `11fa5a5` the tile's five control survivors carry the numbers 94,
-  98, 101, 102 and 103.
+  that commit `11fa5a5` mends, and the probe was not run again. In the draw of commit `9e0fbcf` the tile's five control survivors
+  carry the numbers 94, 99, 102, 103 and 104, in both revisions.
 - Flat timing keeps 0.3 ps of hold at SS in revision B and 0.5 ps in
   revision A, on engine-to-combiner paths.
 - `make signoff` runs the latency and four-state checks, which read the
