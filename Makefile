@@ -53,7 +53,7 @@ checks:
 # Combiner through global placement, floorplan checks and early sign-off of
 # every level, then the register file's core reset decode in the top's
 # netlist and the self-test of the ECO repeater procedures on the combiner
-flow-ci:
+flow-ci: views
 	$(FLOW) ci
 	python3 scripts/check_reset_decode.py build/flow/zgemm_tile/1_synth.v
 	mkdir -p build/ci
