@@ -764,6 +764,24 @@ proc repair_test_enables {} {
     puts "cts: [dict size $enables] test-enable nets repaired, [llength $held] other nets held"
 }
 
+# Print the worst slew over the corners at the clock gates' SE pins
+proc report_test_enables {label} {
+    set worst 0
+    set name ""
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set slew [get_property [get_pins [$inst getName]/SE] slew_max]
+            incr count
+            if {$slew > $worst} {
+                set worst $slew
+                set name [$inst getName]/SE
+            }
+        }
+    }
+    puts [format "%s: worst slew %.1f ps at %s, of %d SE pins" $label $worst $name $count]
+}
+
 # Free the kit's hold buffers for hold repair. The 1,600 input port
 # registers each need about 50 ps at the fast corner, because the budgets
 # count from the mean arrival with no common clock path, and a chain of
@@ -816,5 +834,32 @@ foreach net [$block getNets] {
     }
 }
 puts "clock tree: non-default rules taken off $rules nets"
+
+# Repair the test-enable nets of the clock gates once more, at the global
+# route's parasitics. The gate copies stand up to 60 um from their net's
+# driver. At the placement's estimate the repair above found two of those
+# nets over its margin, while the global route of the same database read
+# up to 350 ps at the copies' SE pins, over the 320 ps limit at SS, and
+# the later repairs skip these nets while scan_en holds its case value.
+# This route serves the estimate alone: the global route stage routes
+# again from the saved database.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+report_test_enables "test enables at global route"
+global_route -start_incremental
+repair_test_enables
+detailed_placement -max_displacement {30 80}
+check_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_test_enables "test enables repaired at global route"
+estimate_parasitics -placement
+report_figures "test enables repaired"
 
 save_stage 4_cts
