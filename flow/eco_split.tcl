@@ -7,7 +7,8 @@
 # 0.32 ns limit at SS by up to 6%. This stage drives the far loads of each
 # such net through buffers spread along the path from the driver, and
 # routes the changed nets alone. It also puts a delay buffer in front of
-# each endpoint that misses hold.
+# each endpoint that misses hold, and repairs setup by the plan session's
+# extraction where the slew stage's database comes within a margin of it.
 #
 # The plan session times the slew stage's database and writes the plan.
 # The route session (SPLIT_ROUTE) applies it to a fresh copy of that
@@ -23,6 +24,11 @@ set input 5_slew
 set plan_file $build/5_split_plan.tcl
 # A pin within 1% of its limit counts as a miss, as in the slew stage
 set guard 0.01
+# Setup and hold margins (ps) of the route session's timing repair, from
+# the level's split settings, or 10 and 3 ps where a make that started
+# before those settings runs the stage
+set setup_margin_ps [expr {[info exists ::env(SPLIT_SETUP_MARGIN_PS)] ? $::env(SPLIT_SETUP_MARGIN_PS) : 10}]
+set hold_margin_ps [expr {[info exists ::env(SPLIT_HOLD_MARGIN_PS)] ? $::env(SPLIT_HOLD_MARGIN_PS) : 3}]
 
 proc open_input {} {
     read_db $::build/$::input.odb
@@ -49,6 +55,19 @@ if {[info exists ::env(SPLIT_ROUTE)]} {
     source $plan_file
     set cells [cell_places]
     set net_pins [net_pin_lists]
+
+    # Time the database by the plan session's extraction where setup is to
+    # be repaired. Nets that the edits below change lose those parasitics
+    # and carry their pins' load alone, which the margin covers.
+    set repair_setup [expr {$setup_before < $setup_margin_ps}]
+    if {$repair_setup} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $build/5_split_input.spef
+        }
+        set ::clock_tree_built 1
+        read_constraints $::env(SDC_FILE)
+        set_dont_use $::env(FLOW_DONT_USE)
+    }
 
     start_incremental_route
 
@@ -87,14 +106,52 @@ if {[info exists ::env(SPLIT_ROUTE)]} {
         repeat_net [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R split_hold_$index [list $point]
     }
     require_distinct_names $added
-    legalize_added $added $::env(SPLIT_LEGALIZE_UM) split
+
+    # Repair setup where the slew stage's database misses it or comes
+    # within the margin. The closure ECO swaps thresholds alone, which
+    # cannot speed a path whose delay lies in a weak driver's wire or in a
+    # clock gate enable's transition. The cells that the repair adds or
+    # sizes are legalized with the planned ones.
+    set repaired {}
+    if {$repair_setup} {
+        report_figures "split, before setup repair"
+        repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp -verbose
+        report_figures "split, setup repaired by its estimate"
+        # The faster cells can bring short paths through them under hold
+        if {[worst_slack min] < $hold_margin_ps} {
+            repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $setup_margin_ps -verbose
+            report_figures "split, hold repaired by its estimate"
+        }
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {$inst in $added} {
+                continue
+            }
+            if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+                lappend repaired $inst
+                puts "split: [$inst getName] ([[$inst getMaster] getName]) [expr {[dict exists $cells $name] ? {sized} : {added}}] for setup"
+            }
+        }
+        puts "split: [llength $repaired] cells added or sized for setup"
+    }
+    legalize_added [concat $added $repaired] $::env(SPLIT_LEGALIZE_UM) split
     count_changes $cells
 
-    # Route the nets whose pins changed or moved, and the nets whose M1 or
-    # M2 wires cross a new cell, since they may run over its pins
+    # Route the nets whose pins changed or moved, the nets of cells that
+    # changed their master, since their pins may lie elsewhere, and the
+    # nets whose M1 or M2 wires cross a new cell, since they may run over
+    # its pins
     set changed [changed_nets $cells $net_pins]
+    foreach inst $repaired {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
     set connected [dict size $changed]
-    set outlines [lmap inst $added {
+    set outlines [lmap inst [concat $added $repaired] {
         set box [$inst getBBox]
         list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }]
@@ -285,8 +342,8 @@ close $channel
 if {[info exists ::env(SPLIT_PLAN_ONLY)]} {
     exit
 }
-if {![llength $plan] && ![llength $hold_plan]} {
-    puts "split: nothing to split or delay, the slew stage's database stands"
+if {![llength $plan] && ![llength $hold_plan] && $setup_before >= $setup_margin_ps} {
+    puts "split: nothing to split, delay or repair, the slew stage's database stands"
     file copy -force $build/$input.odb $build/5_split.odb
     exit
 }

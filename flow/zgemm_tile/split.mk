@@ -25,3 +25,15 @@ export SPLIT_LEGALIZE_UM = 25
 # slack is at least 25 ps, which covers the buffer at SS; one with less
 # fails the stage
 export SPLIT_HOLD_SETUP_PS = 25
+
+# Where setup at SS comes within 10 ps of a miss, the route session
+# repairs it by the plan session's extraction before it legalizes, with
+# that margin. The closure ECO of the layout of commit df327a4 left
+# -14.0 ps after its threshold swaps, on clock gate enables whose copies
+# hang on one 42-load net and on a weak driver's wire; a trial repair of
+# that routed database sized 30 cells and cloned 2 gates for +3.7 ps by
+# that extraction, the changed nets counted without their wires.
+export SPLIT_SETUP_MARGIN_PS = 10
+# The faster cells took hold at FF to -19.4 ps in that trial, so hold is
+# then repaired to a 3 ps margin, keeping the setup margin
+export SPLIT_HOLD_MARGIN_PS = 3
