@@ -210,7 +210,9 @@ if {[info exists ::env(SLEW_CHECK)]} {
     if {$hold < 0 && $hold < min(0.0, $hold_before) - 1.0} {
         lappend failures "a hold miss of $hold ps"
     }
-    if {$setup < 0 && $setup < $setup_before} {
+    # So may a setup miss, since the split stage repairs setup, but the
+    # round must not deepen it by more than a picosecond either
+    if {$setup < 0 && $setup < min(0.0, $setup_before) - 1.0} {
         lappend failures "a setup miss of $setup ps"
     }
     if {[llength $failures]} {
