@@ -478,17 +478,19 @@ configuration from the requirements.
        and the bench's register port monitor of the new edges
      - passed on the RTL of commit 11fa5a5 (scripts/check_reset_decode.py
        and the bench), and the tile's crossings check passed on the layout of
-       the make signoff of commit 9b90a5a
+       the make signoff of commit 9b90a5a; scripts/check_reset_decode.py
+       passed on the tile netlist of the present RTL in the make signoff of
+       the fourth register file mend run (commit d14d1ac)
    * - 3
      - The tile's pending rows named the whole electrical check, so a new
        capacitance or fanout miss would still give SIGNOFF OPEN.
      - medium
      - The rows name the slew items alone and the pins that fail.
      - the tile sign-off's electrical check
-     - passed for revision A: in the tile's run of the make signoff of
-       commit 9b90a5a only the slew items were open (5 pins at SS), and
-       capacitance, fanout and port buffers passed; revision B's tile had
-       no verdict when this row was written
+     - passed for revision A on the layout of commit 9b90a5a: in the
+       tile's run of its make signoff only the slew items were open (5 pins
+       at SS), and capacitance, fanout and port buffers passed; neither
+       tile of the present RTL has a sign-off run yet
    * - 4
      - The floorplan check ran for the combiner alone. The engine's would
        have failed on a rule that held CORE_UTILIZATION at 54, where the flow
@@ -501,10 +503,9 @@ configuration from the requirements.
        rule allows the grid step. A register file lowered by 5 um fails the
        check.
      - make signoff, floorplan check of every level
-     - passed (every level, by hand on the placed databases of the make
-       signoff of commit 11fa5a5); inside make signoff the checks come after
-       revision B's sign-off, and in the make of commit 9b90a5a they had not
-       run when this row was written
+     - passed for every level inside make signoff, on the placed databases
+       of the fourth register file mend run (runs/make_signoff_1_4.rst,
+       commit d14d1ac)
    * - 5
      - Revision B's function sign-off ran only in make signoff, so a landing
        that broke revision B's patch was first seen there.

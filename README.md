@@ -1,9 +1,13 @@
 # ZGEMM tile
 
-Release 1.0 with the register file's mends for a core reset. The tile's
-layout of the mended RTL (commit `9e0fbcf`) has reached the split stage
-after the slew stage and has no final database yet, so the last complete
-layout is that of commit `9b90a5a`, which lacks the last mend.
+Release 1.0 with the register file's mends for a core reset. **Neither
+tile of the mended RTL is signed off yet.** In the layout of this RTL on
+the commits named below, the partitions are signed off in both revisions,
+and the tile has been built through its closure ECO; its slew and split
+stages, its sign-off and revision B's tile have not run to their end
+([fourth register file mend run](runs/make_signoff_1_4.rst)). The last
+complete tile layout is that of commit `9b90a5a`, which lacks the last
+mend.
 
 The ZGEMM tile computes complex FP64 dot products for matrix multiplication
 by integer emulation. Each FP64 significand of a vector is aligned to a shared
@@ -56,58 +60,51 @@ the first or the second clk_cfg edge after the fall, with STATUS read back
 to back. Its new checks fail with 114 errors on the register file of
 commit `18abb7d` and with 38 on a first version of the third mend that
 took busy as the answer at once, and pass on this commit in both
-revisions. At commit `9e0fbcf`, run on this machine at NUM_CORES=3 beside
-the layout run, `make function` and `make function-revb` pass with 30 of
-30 mutants and 15 of 20 control mutants caught and 99.41% of lines and
-99.07% of branches covered (revision B 99.42% and 99.09%), and `make
-checks` passes (latency 15 cycles, four-state, plane read order).
+revisions. At commit `9e0fbcf`, run at NUM_CORES=3 beside a layout run,
+`make function` and `make function-revb` pass with 30 of 30 mutants and
+15 of 20 control mutants caught and 99.41% of lines and 99.07% of
+branches covered (revision B 99.42% and 99.09%). At commit `6d5f2fc`,
+whose RTL and bench are the same, `make model cases checks flow-ci` passes
+(latency 15 cycles, four-state, plane read order, the early sign-off of
+every level, the core reset decode and the repeater self-test).
 
-**Layout.** `make -j4 signoff` of commit `9e0fbcf` started at 08:55 on
-this machine with an empty HOME, reusing the partitions' layouts, whose
-stage inputs did not change, and building the tile again from synthesis
-([third register file mend run](runs/make_signoff_1_3.rst)). The
-partitions signed off again (engine and combiner 28 checks, revision B's
-combiner 30). The tile's global route had no overflow and its detailed
-route no violation, but its closure ECO kept the threshold swaps with hold
-at -1.3 ps at FF on a staging SRAM's write data pin, after its buffering
-round missed setup by 10.8 ps on the full reroute and was rejected. The
-slew stage rejected every round that missed hold, so the make was stopped
-there, and commit `847d711` changed two stages before it started again
-from the slew stage at 10:44:
+**Layout.** The layout of this RTL is the make signoff of the
+[fourth register file mend run](runs/make_signoff_1_4.rst), started on a
+new machine from commit `d14d1ac` and continued at commits `df327a4`,
+`018ef33` and `357e71a`, whose changes touch the tile's stages alone:
 
-- The slew stage keeps a round whose hold miss is no deeper than its
-  input's by more than a picosecond.
-- The tile's split stage (flow/eco_split.tcl, settings
-  flow/zgemm_tile/split.mk), new after the slew stage, puts a BUFx2 in
-  front of every endpoint that misses hold where 25 ps of setup slack
-  covers it. It also gives every net with a pin over 95% of the slew
-  limit and loads more than 60 um from its driver a BUFx8 for each 90 um
-  of path. The changed nets are routed alone, and the result is kept only
-  when it is clean, has fewer slew misses and no hold miss. Its plan on
-  the slew stage's database of commit `9b90a5a` took 73 nets, nearly all
-  link crossings over the middle column and link flops' connections over
-  an engine, whose wire the largest driver cannot take back. A trial of
-  its route beside another layout run was stopped by the kernel for want
-  of memory.
+| Configuration | Verdict |
+|---|---|
+| `zgemm_engine` | **SIGNOFF PASS**, 28 checks, setup +3.7 ps, hold +3.1 ps |
+| `zgemm_combiner` | **SIGNOFF PASS**, 28 checks, setup +3.0 ps, hold +4.4 ps |
+| `zgemm_combiner_revb` | **SIGNOFF PASS**, 30 checks, setup +2.7 ps, hold +4.3 ps |
+| `zgemm_tile` | no verdict: built through the closure ECO (setup -5.8 ps at SS, hold +1.7 ps at FF, 103 slew misses by the flow's extraction); the slew stage, the split stage and the sign-off had not ended when this commit landed |
+| `zgemm_tile_revb` | no verdict: waits for revision A's tile |
 
-Revision B's tile ECO now names its cells apart from their nets and
-carries the combiner's overflow flag to the synchronizer through three
-BUFx4f repeaters. In the make of commit `9b90a5a` its sign-off could not
-read the layout netlist (a cell named as a net) and found 0.459 ns of slew
-at the synchronizer's first flop
-([second register file mend run](runs/make_signoff_1_2.rst)).
+In the same make the floorplan check of every level, the core reset
+decode check, the latency check and the four-state check passed. The scan,
+flat timing and target checks need the tile's final layout and failed for
+want of it, as they must.
 
-The slew stage took the tile's slew misses from 650 to 100 by the flow's
-extraction, with setup +0.4 ps at SS and hold -1.3 ps at FF. The split
-stage's first run stopped on a warning line in its hold report, and
-commit `30d158c` started the make again from that stage at 12:29. It
-planned repeaters on 114 nets and a delay buffer on the one hold miss,
-and its route came down to 61 violations before the kernel stopped it for
-want of memory, beside the partitions' sign-off runs. So the tile of this
-RTL has no final database, and neither tile has a verdict. The final
-stage, revision B's tile ECO, both tiles' sign-off, the project's own
-checks and the hand-off views have not run on it. signoff/pending still
-names the five slew pins of the layout of commit `9b90a5a`.
+The tile's flow changed in three places on this layout:
+
+- The clock tree stage repairs the clock gates' test-enable nets once
+  more at the global route's estimate. Its gate copies hang on their
+  original gate's test enable, up to 60 um from the net's driver, and
+  read up to 350 ps at SS at their SE pins, which the placement's
+  estimate did not show. After the repair the worst was 256.8 ps.
+- The split stage repairs setup and then hold by its plan session's
+  extraction where the slew stage's database comes within 10 ps of a
+  setup miss. The closure ECO's threshold swaps cannot speed the misses
+  of this layout: the copies of two clock gates whose enables hang on one
+  42-load net from `op_valid`, and an OAI22x1 driving a long wire.
+- The slew stage keeps a round whose setup miss is no deeper than its
+  input's by more than a picosecond, as it does for hold, since the split
+  stage after it repairs setup.
+
+Revision B's tile ECO names its cells apart from their nets and carries
+the combiner's overflow flag to the synchronizer through three BUFx4f
+repeaters. It has not yet run on a tile of this RTL.
 
 The last complete layout, built by the make signoff of commit `9b90a5a`
 ([second register file mend run](runs/make_signoff_1_2.rst)), has the
