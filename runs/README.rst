@@ -101,6 +101,11 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `make_signoff_1_3`_ (revision B)      zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
 `make_signoff_1_3`_                   zgemm_tile      global     1.0       0.0        15.0       0         --    --
 `make_signoff_1_3`_                   zgemm_tile      eco        0.3       0.0        -1.3       --        --    --
+`make_signoff_1_4`_                   zgemm_engine    sign-off   3.7       0.0        3.1        --        0     --
+`make_signoff_1_4`_                   zgemm_combiner  sign-off   3.0       0.0        4.4        --        0     --
+`make_signoff_1_4`_ (revision B)      zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
+`make_signoff_1_4`_                   zgemm_tile      global     0.0       0.0        15.0       0         --    --
+`make_signoff_1_4`_                   zgemm_tile      eco        -5.8      -15.3      1.7        --        --    --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst
@@ -136,6 +141,7 @@ Record                                Level           Stage      WNS (ps)  TNS (
 .. _make_signoff_1_1: make_signoff_1_1.rst
 .. _make_signoff_1_2: make_signoff_1_2.rst
 .. _make_signoff_1_3: make_signoff_1_3.rst
+.. _make_signoff_1_4: make_signoff_1_4.rst
 
 The floorplan check was also seen to fail on purpose, as
 `check_floorplan_bad_input <check_floorplan_bad_input.rst>`_ records.

@@ -203,18 +203,28 @@ notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Known weaknesses
 
-- No layout of this commit's RTL has a verdict yet. The last complete
-  layout, of commit `9b90a5a`, lacks the third mend, and its hold margin
-  is 3.2 ps at FF, against release 1.0's 10.6 ps
+- Neither tile of this commit's RTL has a verdict yet. The last complete
+  tile layout, of commit `9b90a5a`, lacks the third mend, and its hold
+  margin is 3.2 ps at FF, against release 1.0's 10.6 ps
   ([second register file mend run](runs/make_signoff_1_2.rst)).
+- `make -j4 signoff` from an empty build folder takes longer than 6
+  hours: in the fourth register file mend run the partitions took 40
+  minutes and the tile 3 h 10 min from synthesis to the end of its
+  closure ECO, before its slew and split stages, its sign-off, revision
+  B's tile and the checks after them.
+- The split stage's setup repair counts the nets that it changes without
+  their wires until its route, and its trial on the routed tile of commit
+  `df327a4` read +12.4 ps at SS by that count; only the stage's check
+  after the route, by the flow's extraction, decides whether its database
+  stands.
+- A first slew round that fails its checks fails the slew stage, so the
+  tile has no final database until the round is changed, though the
+  closure ECO's database stands.
 - `make -j4 signoff` starts the partitions' sign-off runs beside the
   tile's flow. A tile route takes up to 36 GB, and with those runs beside
   it the machine's 47 GB ran out in the split stage of the third register
-  file mend run.
-- Scan enable nets of clock gates in the operand stream stay over the
-  slew limit by the flow's extraction on the layout of commit `9e0fbcf`
-  (up to 0.394 ns at SS). Their loads lie within 60 um of the driver, so
-  the split stage leaves them alone.
+  file mend run. In the fourth run they ran beside the tile's detailed
+  route and ended before its memory peak.
 - The register file takes the core's busy as its answer to a START taken
   again after a core reset once busy has been seen at three clk_cfg edges
   in a row. That tells an accepted start from a refused one only while the
@@ -292,7 +302,10 @@ notes are in [doc/integration.rst](doc/integration.rst).
   scripts/check_plane_reads.tcl deletes its work folder before it builds,
   and checks neither --jobs nor --timeout. The four-state and latency checks
   write to fixed folders, so two runs at once collide.
-- flow/zgemm_tile/cts.tcl repeats parts of flow/cts.tcl.
+- flow/zgemm_tile/cts.tcl repeats parts of flow/cts.tcl, and its repair of
+  the test-enable nets at the global route's estimate runs a global route
+  of its own, which the global route stage then runs again (about two
+  minutes).
 
 ## RTL freeze
 
