@@ -131,3 +131,34 @@ keeps one slew round, since the split stage takes the long link nets that
 a second round would only size again. The tile's stages went on from the
 slew stage by ``make -f flow/Makefile gds-zgemm_tile`` with the tile at
 12 threads, at 17:48, without the partitions' sign-off runs.
+
+The slew stage's round stood this time (1,959 s)::
+
+    eco_slew: 0 open nets, 29 slew and 0 capacitance misses, setup -7.1 ps, hold 0.3 ps (103 misses before)
+
+The split stage (1,832 s, 31.1 GB peak) planned repeaters on 127 nets
+and no delay buffer, repaired setup and hold by its extraction, added 131
+cells and routed 415 nets, whose violations fell from 4,986 after the
+router's first iteration to 0::
+
+    split: 29 slew misses, 219 pins over 95% of the limit, setup -7.1 ps, hold 0.3 ps
+    split, setup repaired by its estimate: slow setup WNS 10.2 ps, TNS 0.0 ps
+    split, hold repaired by its estimate: fast hold WNS 6.5 ps, TNS 0.0 ps
+    split: 10 cells added or sized for setup
+    split: 0 open nets, 15 slew and 0 capacitance misses, setup 9.1 ps, hold 6.7 ps (before: 29 slew misses, setup -7.1 ps, hold 0.3 ps)
+
+So the stage's setup repair held after its route by the flow's
+extraction: setup +9.1 ps at SS and hold +6.7 ps at FF. Of the 15 pins
+within 1% of the slew limit, 13 lie over it, all on link crossings and
+the link flops beside them; the worst is ``link_east_505_repeater_1/A``
+at 395.3 ps. The final stage (78 s) and the GDS (16 s) followed, ending
+at 18:57. The final clock tree read 89.4 ps of skew over the 7,159
+clk_core registers at SS.
+
+Not run
+-------
+
+The tile's sign-off, revision B's tile ECO and its sign-off, the own
+checks that read the final tile (scan, flat timing, targets), the
+hand-off views and the record figures had not run when this record was
+written, so neither tile has a verdict at this point.

@@ -3,8 +3,9 @@
 Release 1.0 with the register file's mends for a core reset. **Neither
 tile of the mended RTL is signed off yet.** In the layout of this RTL on
 the commits named below, the partitions are signed off in both revisions,
-and the tile has been built through its closure ECO; its slew and split
-stages, its sign-off and revision B's tile have not run to their end
+and revision A's tile has a final layout and GDS that meet setup and hold
+by the flow's extraction, with 13 pins over the slew limit; its sign-off
+and revision B's tile have not run
 ([fourth register file mend run](runs/make_signoff_1_4.rst)). The last
 complete tile layout is that of commit `9b90a5a`, which lacks the last
 mend.
@@ -24,8 +25,9 @@ sets STATUS.overflow.
 
 ![Tile, register file mend](doc/images/zgemm_tile.png)
 
-The picture shows revision A's tile as the make signoff of commit `9b90a5a`
-built it (picture target of flow/level.mk on its GDS): the four
+The picture shows revision A's tile of the mended RTL as the fourth
+register file mend run built it at commit `ea7dd4a` (picture target of
+flow/level.mk on its GDS, before its sign-off): the four
 engines in the corners, the combiner at the south centre, the staging SRAMs
 at the north centre and the link strips along the west and east edges,
 under the M8 and M9 supply mesh.
@@ -78,7 +80,7 @@ new machine from commit `d14d1ac` and continued at commits `df327a4`,
 | `zgemm_engine` | **SIGNOFF PASS**, 28 checks, setup +3.7 ps, hold +3.1 ps |
 | `zgemm_combiner` | **SIGNOFF PASS**, 28 checks, setup +3.0 ps, hold +4.4 ps |
 | `zgemm_combiner_revb` | **SIGNOFF PASS**, 30 checks, setup +2.7 ps, hold +4.3 ps |
-| `zgemm_tile` | no verdict: built through the closure ECO (setup -5.8 ps at SS, hold +1.7 ps at FF, 103 slew misses by the flow's extraction); the slew stage, the split stage and the sign-off had not ended when this commit landed |
+| `zgemm_tile` | no verdict: final layout and GDS built (commit `ea7dd4a`), setup +9.1 ps at SS, hold +6.7 ps at FF, 13 pins over the 320 ps slew limit by the flow's extraction (worst 395.3 ps, all on link crossings and link flops); its sign-off has not run |
 | `zgemm_tile_revb` | no verdict: waits for revision A's tile |
 
 In the same make the floorplan check of every level, the core reset
@@ -213,10 +215,14 @@ notes are in [doc/integration.rst](doc/integration.rst).
   closure ECO, before its slew and split stages, its sign-off, revision
   B's tile and the checks after them.
 - The split stage's setup repair counts the nets that it changes without
-  their wires until its route, and its trial on the routed tile of commit
-  `df327a4` read +12.4 ps at SS by that count; only the stage's check
-  after the route, by the flow's extraction, decides whether its database
-  stands.
+  their wires until its route; only the stage's check after the route, by
+  the flow's extraction, decides whether its database stands. On the tile
+  of commit `ea7dd4a` it read +10.2 ps at SS before the route and +9.1 ps
+  after it.
+- The split stage leaves 13 pins over the slew limit on this layout
+  (worst 395.3 ps by the flow's extraction), all on link crossings and
+  the link flops beside them, so the tile's electrical check will miss
+  slew there.
 - A first slew round that fails its checks fails the slew stage, so the
   tile has no final database until the round is changed, though the
   closure ECO's database stands.
