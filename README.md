@@ -73,7 +73,8 @@ every level, the core reset decode and the repeater self-test).
 **Layout.** The layout of this RTL is the make signoff of the
 [fourth register file mend run](runs/make_signoff_1_4.rst), started on a
 new machine from commit `d14d1ac` and continued at commits `df327a4`,
-`018ef33` and `357e71a`, whose changes touch the tile's stages alone:
+`018ef33`, `357e71a` and `ea7dd4a`, whose changes touch the tile's stages
+alone:
 
 | Configuration | Verdict |
 |---|---|
@@ -88,7 +89,7 @@ decode check, the latency check and the four-state check passed. The scan,
 flat timing and target checks need the tile's final layout and failed for
 want of it, as they must.
 
-The tile's flow changed in three places on this layout:
+The tile's flow changed in four places on this layout:
 
 - The clock tree stage repairs the clock gates' test-enable nets once
   more at the global route's estimate. Its gate copies hang on their
@@ -102,7 +103,9 @@ The tile's flow changed in three places on this layout:
   42-load net from `op_valid`, and an OAI22x1 driving a long wire.
 - The slew stage keeps a round whose setup miss is no deeper than its
   input's by more than a picosecond, as it does for hold, since the split
-  stage after it repairs setup.
+  stage after it repairs setup, and the tile's slew stage runs one round,
+  since the split stage takes the long link nets that a second round
+  would only size again.
 
 Revision B's tile ECO names its cells apart from their nets and carries
 the combiner's overflow flag to the synchronizer through three BUFx4f
