@@ -36,7 +36,14 @@ $(error $(LEVEL) has split settings but no slew settings)
 endif
 include $(SPLIT_SETTINGS)
 endif
-export FINAL_INPUT = $(if $(SPLIT_SETTINGS),5_split,$(if $(SLEW_SETTINGS),5_slew,5_eco))
+# A level with port skew settings then swaps thresholds on the clock paths
+# of its late port registers, the scan chains' ends among them
+SKEW_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/skew.mk)
+ifneq ($(SKEW_SETTINGS),)
+include $(SKEW_SETTINGS)
+endif
+export SKEW_INPUT = $(if $(SPLIT_SETTINGS),5_split,$(if $(SLEW_SETTINGS),5_slew,5_eco))
+export FINAL_INPUT = $(if $(SKEW_SETTINGS),5_skew,$(SKEW_INPUT))
 
 NUM_CORES ?= 8
 export NUM_CORES
@@ -87,7 +94,7 @@ define openroad_stage
 	cd $(ROOT) && $(TIME) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(B)/logs/$(2).log
 endef
 
-.PHONY: synth floorplan tapcell pdn place cts global_route route eco slew split final gds abstract check FORCE
+.PHONY: synth floorplan tapcell pdn place cts global_route route eco slew split skew final gds abstract check FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 tapcell: $(B)/2_tapcell.odb
@@ -99,6 +106,7 @@ route: $(B)/5_route.odb
 eco: $(B)/5_eco.odb
 slew: $(B)/5_slew.odb
 split: $(B)/5_split.odb
+skew: $(B)/5_skew.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 abstract: $(B)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(LEVEL)_$(corner).lib)
@@ -185,6 +193,13 @@ $(B)/5_split.stamp: $(B)/5_slew.stamp $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_
 
 $(B)/5_split.odb: $(B)/5_split.stamp | $(B)/5_slew.odb
 	$(call openroad_stage,eco_split,5_split)
+
+$(B)/5_skew.stamp: $(B)/$(SKEW_INPUT).stamp $(FLOW_DIR)/eco_port_skew.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl \
+		$(SKEW_SETTINGS) FORCE
+	$(stamp)
+
+$(B)/5_skew.odb: $(B)/5_skew.stamp | $(B)/$(SKEW_INPUT).odb
+	$(call openroad_stage,eco_port_skew,5_skew)
 
 $(B)/6_final.stamp: $(B)/$(FINAL_INPUT).stamp $(FLOW_DIR)/final.tcl FORCE
 	$(stamp)
