@@ -6,7 +6,7 @@ SHELL = /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PARTITIONS = zgemm_engine zgemm_combiner
 LEVELS = $(PARTITIONS) zgemm_tile
-STAGES = synth floorplan tapcell pdn place cts global_route route eco slew split skew final gds abstract
+STAGES = synth floorplan tapcell pdn place cts global_route route eco slew split split2 skew final gds abstract
 
 NUM_CORES ?= 8
 # Threads of each level's tools. A detailed route repeats exactly only at
@@ -26,7 +26,7 @@ $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(stage)-$(level): ; 
 
 # The top is built against the views of the routed partitions, and its
 # layout holds their GDS
-$(addsuffix -zgemm_tile,floorplan tapcell pdn place cts global_route route eco slew split skew final gds): abstract-zgemm_engine abstract-zgemm_combiner
+$(addsuffix -zgemm_tile,floorplan tapcell pdn place cts global_route route eco slew split split2 skew final gds): abstract-zgemm_engine abstract-zgemm_combiner
 gds-zgemm_tile: gds-zgemm_engine gds-zgemm_combiner
 
 # Each stage target runs the level's make of its own, so two targets of

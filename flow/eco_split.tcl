@@ -21,6 +21,9 @@ source flow/eco_common.tcl
 source flow/eco_repeat.tcl
 
 set input 5_slew
+# The names of the cells that the stage adds start with the prefix, which
+# a second round sets apart from the first round's names
+set name_prefix [expr {[info exists ::env(SPLIT_NAME_PREFIX)] ? $::env(SPLIT_NAME_PREFIX) : "split"}]
 set plan_file $build/5_split_plan.tcl
 # A pin within 1% of its limit counts as a miss, as in the slew stage
 set guard 0.01
@@ -94,7 +97,7 @@ if {[info exists ::env(SPLIT_ROUTE)]} {
             lappend iterms $iterm
         }
         incr index
-        repeat_net $net $iterms $::env(SPLIT_MASTER) split_repeater_$index $points
+        repeat_net $net $iterms $::env(SPLIT_MASTER) ${::name_prefix}_repeater_$index $points
     }
     set index 0
     foreach entry $hold_plan {
@@ -103,7 +106,7 @@ if {[info exists ::env(SPLIT_ROUTE)]} {
         require {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} "no pin $inst_name/$pin"
         set iterm [$inst findITerm $pin]
         incr index
-        repeat_net [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R split_hold_$index [list $point]
+        repeat_net [$iterm getNet] [list $iterm] BUFx2_ASAP7_75t_R ${::name_prefix}_hold_$index [list $point]
     }
     require_distinct_names $added
 

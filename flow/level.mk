@@ -42,7 +42,14 @@ SKEW_SETTINGS = $(wildcard $(FLOW_DIR)/$(LEVEL)/skew.mk)
 ifneq ($(SKEW_SETTINGS),)
 include $(SKEW_SETTINGS)
 endif
-export SKEW_INPUT = $(if $(SPLIT_SETTINGS),5_split,$(if $(SLEW_SETTINGS),5_slew,5_eco))
+# A level with settings splitN.mk (N = 2, 3) runs the split stage again,
+# round N on round N-1's database (5_splitN.odb)
+SPLIT_MORE_ROUNDS = $(foreach n,2 3,$(if $(wildcard $(FLOW_DIR)/$(LEVEL)/split$(n).mk),$(n)))
+$(foreach n,$(SPLIT_MORE_ROUNDS),$(eval include $(FLOW_DIR)/$(LEVEL)/split$(n).mk))
+SPLIT_OUTPUT = $(if $(SPLIT_MORE_ROUNDS),5_split$(lastword $(SPLIT_MORE_ROUNDS)),5_split)
+SPLIT_PREVIOUS_2 = 5_split
+SPLIT_PREVIOUS_3 = 5_split2
+export SKEW_INPUT = $(if $(SPLIT_SETTINGS),$(SPLIT_OUTPUT),$(if $(SLEW_SETTINGS),5_slew,5_eco))
 export FINAL_INPUT = $(if $(SKEW_SETTINGS),5_skew,$(SKEW_INPUT))
 
 NUM_CORES ?= 8
@@ -193,6 +200,29 @@ $(B)/5_split.stamp: $(B)/5_slew.stamp $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_
 
 $(B)/5_split.odb: $(B)/5_split.stamp | $(B)/5_slew.odb
 	$(call openroad_stage,eco_split,5_split)
+
+# Split round N runs the split stage in build/flow/LEVEL/splitN, where
+# round N-1's database stands as its input, with the setup repair margin
+# of SPLITN_SETUP_MARGIN_PS and cell names of its own
+define split_round
+$(B)/5_split$(1).stamp: $(B)/$(SPLIT_PREVIOUS_$(1)).stamp $(FLOW_DIR)/eco_split.tcl $(FLOW_DIR)/eco_repeat.tcl \
+		$(FLOW_DIR)/eco_common.tcl $(SPLIT_SETTINGS) $(FLOW_DIR)/$(LEVEL)/split$(1).mk FORCE
+	$$(stamp)
+
+$(B)/5_split$(1).odb: $(B)/5_split$(1).stamp | $(B)/$(SPLIT_PREVIOUS_$(1)).odb
+	@echo "$(LEVEL): running split round $(1)"
+	rm -rf $(B)/split$(1)
+	mkdir -p $(B)/split$(1)/logs $(B)/split$(1)/reports
+	ln -s ../$(SPLIT_PREVIOUS_$(1)).odb $(B)/split$(1)/5_slew.odb
+	cd $(ROOT) && BUILD_DIR=$(B)/split$(1) SPLIT_SETUP_MARGIN_PS=$(SPLIT$(1)_SETUP_MARGIN_PS) SPLIT_NAME_PREFIX=split$(1) \
+		$$(TIME) $(OPENROAD) flow/eco_split.tcl 2>&1 | tee $(B)/logs/5_split$(1).log
+	cp $(B)/split$(1)/5_split.odb $$@.tmp
+	mv $$@.tmp $$@
+
+.PHONY: split$(1)
+split$(1): $(B)/5_split$(1).odb
+endef
+$(foreach n,$(SPLIT_MORE_ROUNDS),$(eval $(call split_round,$(n))))
 
 $(B)/5_skew.stamp: $(B)/$(SKEW_INPUT).stamp $(FLOW_DIR)/eco_port_skew.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl \
 		$(SKEW_SETTINGS) FORCE
