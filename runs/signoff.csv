@@ -66,4 +66,4 @@ zgemm_tile_revb,power_mw,129.233
 zgemm_tile_revb,setup_slack_ns,0.006668
 zgemm_tile_revb,synth_cells,26503
 zgemm_tile_revb,timed_endpoints,36442
-zgemm_tile_revb,wire_length_um,794241
+zgemm_tile_revb,wire_length_um,810183
