@@ -456,9 +456,9 @@ configuration from the requirements.
        acknowledge of an accepted and a refused START, swept over the
        clk_core cycle before the next clk_cfg edges)
      - passed on the RTL of commit 11fa5a5 (bench of make test and of the
-       partitions' sign-off) and in the tile sign-off of the layout of
-       commit 9b90a5a (bench, gate simulation), whose verdict is SIGNOFF FAIL
-       on the record check's wire length with the slew items open
+       partitions' sign-off), and in the tile sign-off of the layout of
+       commit 3ebc1b8 of the present RTL (bench, gate simulation), whose
+       verdict is SIGNOFF OPEN on one slew pin (runs/make_signoff_1_4.rst)
    * - 2
      - A JOB write is acknowledged, or a START is armed, at a clk_cfg edge
        within whose setup and hold window rst_core_n falls. core_in_reset
@@ -477,20 +477,22 @@ configuration from the requirements.
        core_in_reset in its fan-in), the tile sign-off's crossings check,
        and the bench's register port monitor of the new edges
      - passed on the RTL of commit 11fa5a5 (scripts/check_reset_decode.py
-       and the bench), and the tile's crossings check passed on the layout of
-       the make signoff of commit 9b90a5a; scripts/check_reset_decode.py
-       passed on the tile netlist of the present RTL in the make signoff of
-       the fourth register file mend run (commit d14d1ac)
+       and the bench); scripts/check_reset_decode.py passed on the tile
+       netlist of the present RTL in the make signoff of the fourth register
+       file mend run (commit d14d1ac), and the tile's crossings check passed
+       on that run's layout of commit 3ebc1b8
    * - 3
      - The tile's pending rows named the whole electrical check, so a new
        capacitance or fanout miss would still give SIGNOFF OPEN.
      - medium
      - The rows name the slew items alone and the pins that fail.
      - the tile sign-off's electrical check
-     - passed for revision A on the layout of commit 9b90a5a: in the
-       tile's run of its make signoff only the slew items were open (5 pins
-       at SS), and capacitance, fanout and port buffers passed; neither
-       tile of the present RTL has a sign-off run yet
+     - passed for revision A on the layout of commit 3ebc1b8 of the
+       present RTL (runs/make_signoff_1_4.rst): only the slew items at SS
+       were open, on one pin in both modes, and slew at TT and FF,
+       capacitance, fanout and port buffers passed; the rows name
+       slew/*/SS. Revision B's tile of that layout showed the same:
+       slew at SS open on that pin, capacitance and fanout passing.
    * - 4
      - The floorplan check ran for the combiner alone. The engine's would
        have failed on a rule that held CORE_UTILIZATION at 54, where the flow
@@ -535,4 +537,5 @@ configuration from the requirements.
      - failed on the register file of commit 18abb7d (114 errors) and on a
        first mend that took busy as the answer at once (38 errors, the
        refused shape read busy 1 at 19 positions), passed on the RTL of this
-       commit in both revisions
+       commit in both revisions, and in the bench and gate simulation of the
+       tile sign-off of the layout of commit 3ebc1b8, in both revisions

@@ -280,7 +280,8 @@ its final layout, revision A's into build/handoff/LEVEL and revision B's
 into build/handoff/LEVEL_revb, and ``make signoff`` builds them too, after
 its checks. Revision B's engine is revision A's. The views are built from
 the checkout and the installed tools, and never committed. The final stage reads the ECO stage's database in the
-partitions and the slew stage's database in the tile.
+partitions, and in the tile the port skew stage's, which follows its
+closure ECO, its slew stage and three split rounds.
 
 =====================  =============================================================  ====================================
 file                   contents                                                       made from
@@ -366,25 +367,25 @@ reruns no earlier stage while its inputs are unchanged.
 What is built
 -------------
 
-The ``make signoff`` of release 1.0 (runs record make_signoff_release)
-built every level of both revisions and its hand-off views.
+The make signoff of the fourth register file mend run (runs record
+make_signoff_1_4, layout of commit 3ebc1b8) built every level of both
+revisions, and its recipe's last step wrote their hand-off views.
 
 ======================  ================================================  ==========================================
 level                   layout and sign-off                               hand-off views
 ======================  ================================================  ==========================================
 engine                  SIGNOFF PASS, the same layout in both revisions   build/handoff/zgemm_engine
 combiner                SIGNOFF PASS                                      build/handoff/zgemm_combiner
-tile                    slew stage's layout, SIGNOFF OPEN, 13 pins over   build/handoff/zgemm_tile
-                        the slew limit at SS
+tile                    port skew stage's layout, SIGNOFF OPEN, 1 pin     build/handoff/zgemm_tile
+                        over the slew limit at SS (0.3204 ns)
 combiner, revision B    SIGNOFF PASS                                      build/handoff/zgemm_combiner_revb
-tile, revision B        ECO on revision A's tile, built by hand in the    build/handoff/zgemm_tile_revb, by hand
-                        same build folder; SIGNOFF OPEN, revision A's
-                        13 slew pins
+tile, revision B        ECO on revision A's tile, 12 cells added;         build/handoff/zgemm_tile_revb
+                        SIGNOFF OPEN, revision A's slew pin
 ======================  ================================================  ==========================================
 
 The views were written but not read back into a chip-level run. The
-tile's slew misses lie on link crossings inside the tile, so the tile's
-pins and models are not affected by them, but the layout is not signed
+tile's slew miss lies on a link crossing inside the tile, so the tile's
+pins and models are not affected by it, but the layout is not signed
 off.
 
 
@@ -400,8 +401,9 @@ guard of eco/revb.patch, applied as an ECO to revision A's routed layouts
 ========================  =========================  =========================================
 item                      revision A                 revision B
 ========================  =========================  =========================================
-tile layout               slew stage's layout        revision A's with 4 cells added in the
-                                                     register file
+tile layout               routed by make             revision A's with 12 cells added by
+                                                     the ECO, three of them repeaters of the
+                                                     overflow flag's feed from the combiner
 tile pins and outline     as above                   the same, frozen
 STATUS bit 3 (overflow)   reads 0                    sticky overflow of the last job
 overflowed part           wraps modulo 2^120         0x7FF8000000000000

@@ -106,6 +106,11 @@ Record                                Level           Stage      WNS (ps)  TNS (
 `make_signoff_1_4`_ (revision B)      zgemm_combiner  sign-off   2.7       0.0        4.3        --        0     --
 `make_signoff_1_4`_                   zgemm_tile      global     0.0       0.0        15.0       0         --    --
 `make_signoff_1_4`_                   zgemm_tile      eco        -5.8      -15.3      1.7        --        --    --
+`make_signoff_1_4`_                   zgemm_tile      slew       -7.1      --         0.3        --        0     --
+`make_signoff_1_4`_ (round 1)         zgemm_tile      split      9.1       0.0        6.7        --        0     --
+`make_signoff_1_4`_ (ea7dd4a)         zgemm_tile      sign-off   9.0       0.0        6.7        --        0     --
+`make_signoff_1_4`_ (round 3)         zgemm_tile      split      8.6       0.0        6.3        --        0     --
+`make_signoff_1_4`_ (3ebc1b8)         zgemm_tile      sign-off   8.4       0.0        6.2        --        0     --
 ====================================  ==============  =========  ========  =========  =========  ========  ====  ==========
 
 .. _engine_threshold_mix: engine_threshold_mix.rst

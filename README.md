@@ -1,14 +1,11 @@
 # ZGEMM tile
 
-Release 1.0 with the register file's mends for a core reset. **Neither
-tile of the mended RTL is signed off yet.** In the layout of this RTL on
-the commits named below, the partitions are signed off in both revisions,
-and revision A's tile has a final layout and GDS that meet setup and hold
-by the flow's extraction, with 13 pins over the slew limit; its sign-off
-and revision B's tile have not run
-([fourth register file mend run](runs/make_signoff_1_4.rst)). The last
-complete tile layout is that of commit `9b90a5a`, which lacks the last
-mend.
+Release 1.0 with the register file's mends for a core reset. In the
+layout of this RTL ([fourth register file mend run](runs/make_signoff_1_4.rst),
+layout of commit `3ebc1b8`) the partitions are signed off in both
+revisions. **The tile is not signed off in either revision**: every check
+passes but the electrical check, which misses the slew limit of 320 ps by
+0.4 ps on one pin at SS (see [signoff/pending](signoff/pending)).
 
 The ZGEMM tile computes complex FP64 dot products for matrix multiplication
 by integer emulation. Each FP64 significand of a vector is aligned to a shared
@@ -26,11 +23,10 @@ sets STATUS.overflow.
 ![Tile, register file mend](doc/images/zgemm_tile.png)
 
 The picture shows revision A's tile of the mended RTL as the fourth
-register file mend run built it at commit `ea7dd4a` (picture target of
-flow/level.mk on its GDS, before its sign-off): the four
-engines in the corners, the combiner at the south centre, the staging SRAMs
-at the north centre and the link strips along the west and east edges,
-under the M8 and M9 supply mesh.
+register file mend run built it at commit `3ebc1b8` (picture target of
+flow/level.mk on its GDS): the four engines in the corners, the combiner
+at the south centre, the staging SRAMs at the north centre and the link
+strips along the west and east edges, under the M8 and M9 supply mesh.
 
 ## Register file mend
 
@@ -73,23 +69,38 @@ every level, the core reset decode and the repeater self-test).
 **Layout.** The layout of this RTL is the make signoff of the
 [fourth register file mend run](runs/make_signoff_1_4.rst), started on a
 new machine from commit `d14d1ac` and continued at commits `df327a4`,
-`018ef33`, `357e71a` and `ea7dd4a`, whose changes touch the tile's stages
-alone:
+`018ef33`, `357e71a`, `ea7dd4a`, `5676382` and `3ebc1b8`, whose changes
+touch the tile's stages alone. The partitions' figures come from its
+make signoff of commit `aaffdcb` (whose partitions' inputs equal
+`d14d1ac`'s), the tiles' from the make signoff recipe's commands for the
+tiles alone at commit `3ebc1b8`, with those partitions' sign-off runs
+standing, and revision B's tile's verdict from its run again after its
+record figure was renewed (commit `a20fda0`):
 
 | Configuration | Verdict |
 |---|---|
 | `zgemm_engine` | **SIGNOFF PASS**, 28 checks, setup +3.7 ps, hold +3.1 ps |
 | `zgemm_combiner` | **SIGNOFF PASS**, 28 checks, setup +3.0 ps, hold +4.4 ps |
 | `zgemm_combiner_revb` | **SIGNOFF PASS**, 30 checks, setup +2.7 ps, hold +4.3 ps |
-| `zgemm_tile` | no verdict: final layout and GDS built (commit `ea7dd4a`), setup +9.1 ps at SS, hold +6.7 ps at FF, 13 pins over the 320 ps slew limit by the flow's extraction (worst 395.3 ps, all on link crossings and link flops); its sign-off has not run |
-| `zgemm_tile_revb` | no verdict: waits for revision A's tile |
+| `zgemm_tile` | **SIGNOFF OPEN**, 29 checks pass; open: electrical, slew 0.3204 ns against 0.32 at SS on `link_east_507_repeater_1/A`; setup +8.4 ps at SS, hold +6.2 ps at FF |
+| `zgemm_tile_revb` | **SIGNOFF OPEN**, 30 checks pass, 12 cells added by ECO with nothing frozen changed; open: electrical, revision A's slew pin; setup +8.6 ps at SS, hold +6.1 ps at FF |
 
-In the same make the floorplan check of every level, the core reset
-decode check, the latency check and the four-state check passed. The scan,
-flat timing and target checks need the tile's final layout and failed for
-want of it, as they must.
+The tile passes setup (+8.4 ps at SS) and hold (+6.2 ps at FF, +17.7 ps
+at TT, +29.6 ps at SS), port skew (42.8 ps at SS, 40.5 ps at TT, 39.6 ps
+at FF, against 46.85), clock slew (33.8 ps at TT), drc, lvs, the drop
+(1.11% VDD, 0.93% VSS at the bump sites), crossings, equivalence,
+mutants (30 of 30, 15 of 20), coverage (99.41% of lines, 99.07% of
+branches) and every function check of its RTL. **It is not signed off.**
+The project's own checks passed on revision A's layout after these
+runs: the floorplan check of every level, the core reset decode, scan
+shift of all 35 chains, flat timing (setup +3.0 ps and hold +11.7 ps at
+SS, hold +3.1 ps at FF), the targets (utilization, channels, SLVT share,
+the drop shares of 1.80% and 1.25%), latency (15 cycles) and four-state.
+On revision B's layouts (`make own-checks-revb`) scan shift of all 35
+chains, flat timing (setup +2.1 ps and hold +11.4 ps at SS, hold +3.1
+ps at FF) and the targets passed.
 
-The tile's flow changed in four places on this layout:
+The tile's flow changed in five places on this layout:
 
 - The clock tree stage repairs the clock gates' test-enable nets once
   more at the global route's estimate. Its gate copies hang on their
@@ -106,34 +117,25 @@ The tile's flow changed in four places on this layout:
   stage after it repairs setup, and the tile's slew stage runs one round,
   since the split stage takes the long link nets that a second round
   would only size again.
+- The split stage runs three rounds, each on the round before's
+  database. Each round's route pushed link nets that its plan had not
+  taken over the limit: 13 pins after the first (worst 395.3 ps), 3
+  after the second, and one after the third.
+- A port skew stage after the split rounds swaps the leaf clock buffers
+  of late port registers to SLVT. Sign-off counts the scan chains' first
+  and last registers among the port registers, and the closure ECO's
+  balance, which leaves scan ports out, had left two chains' first
+  registers at 50.7 ps (SS) and 53.8 ps (FF) from the mean, which failed
+  the clocks check of the tile's sign-off of the layout of commit
+  `ea7dd4a`.
 
 Revision B's tile ECO names its cells apart from their nets and carries
 the combiner's overflow flag to the synchronizer through three BUFx4f
-repeaters. It has not yet run on a tile of this RTL.
+repeaters.
 
-The last complete layout, built by the make signoff of commit `9b90a5a`
-([second register file mend run](runs/make_signoff_1_2.rst)), has the
-first two mends only. Its verdicts:
-
-| Configuration | Verdict |
-|---|---|
-| `zgemm_engine` | **SIGNOFF PASS**, 28 checks |
-| `zgemm_combiner` | **SIGNOFF PASS**, 28 checks |
-| `zgemm_combiner_revb` | **SIGNOFF PASS**, 30 checks |
-| `zgemm_tile` | not signed off: 28 checks pass, electrical open on slew over 0.32 ns on 5 pins at SS (3 at TT and FF); the whole run after the record's wire length was renewed passed the record check and failed the levels check only because the checkout's register file changed under it |
-| `zgemm_tile_revb` | not signed off: the run ended with the session, and its netlist reads had failed on a cell named as a net |
-
-That tile meets setup (+6.7 ps at SS) and hold (+3.2 ps at FF, +3.3 ps at
-SS), port skew (31.5 ps at SS against 46.85), clock slew (39.6 ps at TT),
-drc, lvs, the drop (1.11% VDD, 0.98% VSS at the bump sites), crossings,
-equivalence and every function check of its RTL. **The tile is not signed
-off.** The project's own checks and the hand-off views did not run on that
-layout, and the hand-off views in the release section are release 1.0's.
-
-The layouts, figures and hand-off views of the release section below are
-release 1.0's, built from commit `bc25cba`, whose register file has all
-three faults, except where a row of the targets table names the run
-above.
+The layouts and figures of the release section below are release 1.0's,
+built from commit `bc25cba`, whose register file has all three faults,
+except where a row of the targets table names the run above.
 
 ## Release 1.0
 
@@ -174,7 +176,7 @@ stand in signoff/pending for it too.
 
 ## Targets
 
-The figures are release 1.0's (commit `bc25cba`) unless a row names another run; the make signoff of `9b90a5a` is the [second register file mend run](runs/make_signoff_1_2.rst).
+The figures are release 1.0's (commit `bc25cba`) unless a row names another run; the layout of commit `3ebc1b8` is that of the [fourth register file mend run](runs/make_signoff_1_4.rst).
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
@@ -187,16 +189,16 @@ The figures are release 1.0's (commit `bc25cba`) unless a row names another run;
 | Setup and hold, engine | 0 ps at SS and FF | +3.7 ps setup, +3.1 ps hold | unchanged | engine sign-off |
 | Setup and hold, combiner | 0 ps at SS and FF | +3.0 ps setup, +4.4 ps hold | +2.7 ps setup, +4.3 ps hold | combiner sign-off |
 | ECO cells, combiner | 250 added or moved at most | -- | 23 | revision B combiner sign-off, goals |
-| Setup and hold, tile | 0 ps at SS and FF | +6.7 ps setup at SS, +3.2 ps hold at FF (make signoff of `9b90a5a`); release 1.0: +6.7 ps, +10.6 ps, flat timing +6.2 ps setup, +0.5 ps hold at SS and +3.1 ps at FF | release 1.0: +6.7 ps setup at SS, +10.6 ps hold at FF; flat timing +6.2 ps setup, +0.3 ps hold at SS and +3.1 ps at FF | tile sign-off, `scripts/check_flat_timing.tcl` (release 1.0) |
-| Slew, tile | 320 ps | 5 pins over at SS, 3 at TT, 3 at FF, worst 0.338 ns (make signoff of `9b90a5a`); release 1.0: 13 pins at SS, worst 0.408 ns | release 1.0: the same 13 pins at SS, 3 at TT, 3 at FF, worst 0.408 ns | tile sign-off, electrical |
-| Port skew, tile | port registers within 46.9 ps of the mean | 31.5 ps (SS), 30.9 ps (TT), 29.6 ps (FF); clock slew 39.6 ps at TT (make signoff of `9b90a5a`) | release 1.0: 39.9, 35.5 and 35.6 ps; clock slew 33.8 ps at TT | tile sign-off, clocks |
+| Setup and hold, tile | 0 ps at SS and FF | +8.4 ps setup at SS, +6.2 ps hold at FF (layout of `3ebc1b8`); flat timing +3.0 ps setup, +11.7 ps hold at SS and +3.1 ps at FF; release 1.0: +6.7 ps, +10.6 ps | +8.6 ps setup at SS, +6.1 ps hold at FF (layout of `3ebc1b8`); flat timing +2.1 ps setup, +11.4 ps hold at SS and +3.1 ps at FF; release 1.0: +6.7 ps setup at SS, +10.6 ps hold at FF | tile sign-off, `scripts/check_flat_timing.tcl` |
+| Slew, tile | 320 ps | 1 pin over at SS, 0.3204 ns, none at TT and FF (layout of `3ebc1b8`); release 1.0: 13 pins at SS, worst 0.408 ns | the same pin, 0.3204 ns at SS (layout of `3ebc1b8`); release 1.0: the same 13 pins at SS, 3 at TT, 3 at FF, worst 0.408 ns | tile sign-off, electrical |
+| Port skew, tile | port registers within 46.9 ps of the mean | 42.8 ps (SS), 40.5 ps (TT), 39.6 ps (FF); clock slew 33.8 ps at TT (layout of `3ebc1b8`) | 42.8, 40.5 and 39.6 ps; clock slew 33.8 ps at TT (layout of `3ebc1b8`); release 1.0: 39.9, 35.5 and 35.6 ps; clock slew 33.8 ps at TT | tile sign-off, clocks |
 | Die | 64,300 um2 at most | 358.56 x 179.28 um, 64,283 um2 | the same, frozen | tile sign-off, goals |
 | Utilization | engine 54%, combiner 46% | 54.9% and 47.9% routed | the same | `scripts/check_targets.tcl --stage final` |
 | Channels between partitions | 12 um at most | 11.86 to 11.90 um | the same | `scripts/check_targets.tcl --stage final` |
 | SLVT share | 28% at most | 1.9% engine, 1.8% combiner, 2.2% tile | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`) |
 | IR-drop shares | 2.5% through the levels | engine and tile 1.76%, combiner and tile 1.21% | the same | `scripts/check_targets.tcl --stage final` (revision B: `make own-checks-revb`) |
-| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.14%, tile 1.07% VDD and 0.87% VSS fed at the bump sites; tile of `9b90a5a` 1.11% VDD and 0.98% VSS | combiner 0.14%, tile 1.07% VDD and 0.87% VSS at the bump sites | each level's sign-off, ir |
-| Power at TT on the workload | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW, combiner 9.9 mW, tile 129.2 mW in all; tile of `9b90a5a` 129.8 mW | combiner 9.9 mW, tile 129.2 mW | each level's sign-off, power |
+| Static IR drop | 0.7% in a partition, 1.8% at the top | engine 0.69%, combiner 0.14%, tile 1.07% VDD and 0.87% VSS fed at the bump sites; tile of `3ebc1b8` 1.11% VDD and 0.93% VSS | combiner 0.14%, tile 1.07% VDD and 0.87% VSS at the bump sites | each level's sign-off, ir |
+| Power at TT on the workload | 3 mW an engine SRAM, 2 mW another | engine 19.6 mW, combiner 9.9 mW, tile 129.2 mW in all; tile of `3ebc1b8` 129.7 mW | combiner 9.9 mW, tile 129.2 mW | each level's sign-off, power |
 | DRC, LVS | no error beyond a stock block's | clean at every level (the tile's drc on the windows that sign-off draws) | clean in the combiner and the tile (the tile's drc on the windows that sign-off draws) | each level's sign-off |
 | Overflow depth | the 17th pass overflows | wraps modulo 2^120 | NaN and STATUS.overflow from the 17th pass | bench run `overflow`, [revision B bench](runs/revb_bench.rst) |
 | Cells at first synthesis | engine 22,000, combiner 19,000, top 13,000 | 13,459, 21,806, 27,589 | -- | [first synthesis](runs/first_synthesis.rst), commit `2b7b4b0` |
@@ -208,24 +210,43 @@ notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Known weaknesses
 
-- Neither tile of this commit's RTL has a verdict yet. The last complete
-  tile layout, of commit `9b90a5a`, lacks the third mend, and its hold
-  margin is 3.2 ps at FF, against release 1.0's 10.6 ps
-  ([second register file mend run](runs/make_signoff_1_2.rst)).
+- The tile is not signed off in either revision: one link crossing
+  repeater's input, `link_east_507_repeater_1/A`, reads 0.3204 ns at SS
+  against the 0.32 ns slew limit. Its driver is an SDFHx1 link flop,
+  already at SLVT, 94 um away; an SDFHx2 there read 0.220 ns by the
+  flow's extraction, but a larger flop changes the cell's outline and
+  needs a route, which the fourth register file mend run did not take
+  (see [signoff/pending](signoff/pending)).
 - `make -j4 signoff` from an empty build folder takes longer than 6
   hours: in the fourth register file mend run the partitions took 40
   minutes and the tile 3 h 10 min from synthesis to the end of its
-  closure ECO, before its slew and split stages, its sign-off, revision
-  B's tile and the checks after them.
+  closure ECO, before its slew stage, its three split rounds of about 30,
+  24 and 25 minutes, its sign-off, revision B's tile and the checks after
+  them. The layout of commit `3ebc1b8` was built over several starts of
+  that run, each reusing the stages before the change, and no single
+  make signoff has built it from an empty build folder.
+- The first split round's stamp was renewed by hand after
+  flow/eco_split.tcl gained its name prefix, whose default keeps that
+  round's names, instead of running the round again; a build from an
+  empty folder runs it with the changed script, which has not been seen
+  to give the same database.
+- Each split round's route pushes long link nets that its plan did not
+  take over the slew limit (13 pins after the first round on the layout
+  of commit `3ebc1b8`, 3 after the second, 1 after the third), since the
+  plan takes only pins over 95% of the limit and the route moves
+  neighbouring wires.
+- flow/eco_port_skew.tcl takes three procedures of the closure ECO from
+  flow/eco.tcl by reading that script's text, since sourcing it runs the
+  ECO; a procedure there that no longer ends in a lone brace stops the
+  stage (FLW-0195, FLW-0196). The stage's target of 44 ps leaves 2.85 ps
+  for the typical corner, which the flow does not time, and for the
+  difference between the flow's extraction and sign-off's, which read the
+  same at the registers that failed.
 - The split stage's setup repair counts the nets that it changes without
   their wires until its route; only the stage's check after the route, by
   the flow's extraction, decides whether its database stands. On the tile
   of commit `ea7dd4a` it read +10.2 ps at SS before the route and +9.1 ps
   after it.
-- The split stage leaves 13 pins over the slew limit on this layout
-  (worst 395.3 ps by the flow's extraction), all on link crossings and
-  the link flops beside them, so the tile's electrical check will miss
-  slew there.
 - A first slew round that fails its checks fails the slew stage, so the
   tile has no final database until the round is changed, though the
   closure ECO's database stands.
@@ -250,10 +271,6 @@ notes are in [doc/integration.rst](doc/integration.rst).
   clk_cfg edge, and pulses when the traffic job has just ended. Its checks
   of JOB read-back, of a result ahead of its START's acknowledge and of
   res_valid in the reset were not seen to fail.
-- The tile is not signed off in either revision: slew over 0.32 ns
-  remains on link crossing repeaters, 5 pins at SS in the layout of
-  `9b90a5a` and 13 in release 1.0's (see
-  [signoff/pending](signoff/pending)).
 - The engine's synthesized netlist names some wires after the source
   file's path, which holds the checkout's folder, so the engine's GDS
   from two checkouts in different folders differs in bytes though not in
@@ -270,8 +287,8 @@ notes are in [doc/integration.rst](doc/integration.rst).
   STATUS bit 3. Sign-off extracts its own parasitics and finds them.
 - The slew stage sizes one drive strength a step, five steps a round, and
   counts a miss by the flow's extraction. It adds no buffer, so crossings
-  whose delay is in the wire stay over the limit. The split stage after it
-  adds repeaters on such nets, but has not yet run to its end.
+  whose delay is in the wire stay over the limit. The split rounds after
+  it add repeaters on such nets but size no driver for slew.
 - flow/eco_split.tcl repeats the checks of the slew stage's check session,
   and flow/eco_repeat.tcl's legalization repeats the lock and release of
   placed cells that the other ECO scripts write out, since moving them
