@@ -163,7 +163,7 @@ A write to STATUS is ignored and acknowledged. A write to START with bit 0 at
    bit    field           meaning
    =====  ==============  ========================
    0      busy            a start has been taken and not every result of its job has been taken at the port
-   1      core_in_reset   the core domain is in reset
+   1      core_in_reset   the core domain is in reset, or the answer to a START that a core reset cut off has not yet crossed
    2      refused         the last start taken was refused (P > 1 and R·C > 128)
    3      overflow        a merged sum left the 120-bit range (revision B), reads 0 in revision A
    31:4                   read 0
@@ -302,11 +302,14 @@ Where requests meet
        running job.
    * - JOB or START access while the core is in reset
      - An access first sampled from the third clk_cfg edge after rst_core_n
-       falls waits until core_in_reset reads 0, and is acknowledged from the
-       fifth edge after rst_core_n rises. This holds for reads as well. An
-       access first sampled at the first or second edge after the fall is
-       served as usual. A JOB write then completes whole, and a START copies
-       JOB, waits out the reset and is taken after it.
+       falls waits, a read of JOB or START too, and is acknowledged from
+       the fifth edge after rst_core_n rises, even where
+       STATUS.core_in_reset still reads 1 for a START that the reset cut
+       off. A START write waits further until the core has taken it, as the
+       rows above give. An access first sampled at the first or second
+       edge after the fall is served as usual. A JOB write then completes
+       whole, and a START copies JOB, waits out the reset and is taken
+       after it.
    * - cfg reset while a START waits
      - The write is abandoned without an acknowledge. If the core took the
        start before the request fell, that job runs with the values written,

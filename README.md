@@ -30,52 +30,34 @@ strips along the west and east edges, under the M8 and M9 supply mesh.
 
 ## Register file mend
 
-The RTL of this commit mends three faults of the register file across a
-core reset (doc/design_review.rst, section Review of the register file and
-the sign-off configuration, rows 1, 2 and 6):
+The register file of this commit carries the mends for a core reset
+that doc/design_review.rst gives in section Review of the register file
+and the sign-off configuration, rows 1, 2 and 6, each with the run that
+tests it. The register port's rules across a core reset are in the ZGEMM
+tile interface, sections STATUS fields, Where requests meet and Resets.
 
-- A START whose acknowledge met a short core reset could be acknowledged
-  while the core had dropped it, so that its job never ran. The register
-  file now holds each start request for two cycles after the acknowledge
-  and requests the start again when its copy of core_in_reset shows a
-  reset that fell before the acknowledge.
-- The decode of JOB and START accesses took core_in_reset, which rises as
-  soon as rst_core_n falls, as data into 78 clk_cfg flops. It now takes a
-  two-flop copy that changes only at clk_cfg edges.
-- A refused START taken again after such a reset read busy 1 and refused 0
-  in the first read that showed core_in_reset at 0, because busy read 1
-  for a start waiting to be taken again. STATUS.core_in_reset now reads 1
-  until the core's answer to that start has crossed, and busy counts as
-  the answer only once it has been seen at three clk_cfg edges in a row,
-  since the core shows busy for the eight clk_core cycles of a refused
-  start's setup too.
+The RTL, bench and model of this commit are those of commit `9e0fbcf`.
+These runs passed on them:
 
-The ZGEMM tile interface gives the new edges of STATUS.core_in_reset and
-of the JOB and START accesses. The bench's reset_core run sweeps short
-core resets between the take and the acknowledge of an accepted and a
-refused START, and a START cut off by a 236 ps reset and acknowledged at
-the first or the second clk_cfg edge after the fall, with STATUS read back
-to back. Its new checks fail with 114 errors on the register file of
-commit `18abb7d` and with 38 on a first version of the third mend that
-took busy as the answer at once, and pass on this commit in both
-revisions. At commit `9e0fbcf`, run at NUM_CORES=3 beside a layout run,
-`make function` and `make function-revb` pass with 30 of 30 mutants and
-15 of 20 control mutants caught and 99.41% of lines and 99.07% of
-branches covered (revision B 99.42% and 99.09%). At commit `6d5f2fc`,
-whose RTL and bench are the same, `make model cases checks flow-ci` passes
-(latency 15 cycles, four-state, plane read order, the early sign-off of
-every level, the core reset decode and the repeater self-test).
+- `make test` in continuous integration, on commit `f54d60b`.
+- `make function` and `make function-revb` at commit `9e0fbcf` (at
+  NUM_CORES=3 beside a layout run): every bench run, reset_core among
+  them, 30 of 30 mutants and 15 of 20 control mutants caught, 99.41% of
+  lines and 99.07% of branches covered (revision B 99.42% and 99.09%).
+- `make model cases checks flow-ci` at commit `6d5f2fc`: latency (15
+  cycles), four-state, plane read order, the early sign-off of every
+  level, the core reset decode and the repeater self-test.
+- The function checks of the tile sign-off of the layout of commit
+  `3ebc1b8`, in both revisions (below).
 
-**Layout.** The layout of this RTL is the make signoff of the
-[fourth register file mend run](runs/make_signoff_1_4.rst), started on a
-new machine from commit `d14d1ac` and continued at commits `df327a4`,
-`018ef33`, `357e71a`, `ea7dd4a`, `5676382` and `3ebc1b8`, whose changes
-touch the tile's stages alone. The partitions' figures come from its
-make signoff of commit `aaffdcb` (whose partitions' inputs equal
-`d14d1ac`'s), the tiles' from the make signoff recipe's commands for the
-tiles alone at commit `3ebc1b8`, with those partitions' sign-off runs
-standing, and revision B's tile's verdict from its run again after its
-record figure was renewed (commit `a20fda0`):
+**Layout.** The layout of this RTL is that of the
+[fourth register file mend run](runs/make_signoff_1_4.rst), one make
+signoff continued over several starts, the last at commit `3ebc1b8`,
+each reusing the stages before its change. The partitions' figures come
+from its make signoff of commit `aaffdcb` (later commits change the
+tile's stages alone), the tiles' from the make signoff recipe's commands
+for the tiles alone at commit `3ebc1b8`, and revision B's tile's verdict
+from its run after its record figure was renewed (commit `a20fda0`):
 
 | Configuration | Verdict |
 |---|---|
@@ -100,42 +82,23 @@ On revision B's layouts (`make own-checks-revb`) scan shift of all 35
 chains, flat timing (setup +2.1 ps and hold +11.4 ps at SS, hold +3.1
 ps at FF) and the targets passed.
 
-The tile's flow changed in five places on this layout:
-
-- The clock tree stage repairs the clock gates' test-enable nets once
-  more at the global route's estimate. Its gate copies hang on their
-  original gate's test enable, up to 60 um from the net's driver, and
-  read up to 350 ps at SS at their SE pins, which the placement's
-  estimate did not show. After the repair the worst was 256.8 ps.
-- The split stage repairs setup and then hold by its plan session's
-  extraction where the slew stage's database comes within 10 ps of a
-  setup miss. The closure ECO's threshold swaps cannot speed the misses
-  of this layout: the copies of two clock gates whose enables hang on one
-  42-load net from `op_valid`, and an OAI22x1 driving a long wire.
-- The slew stage keeps a round whose setup miss is no deeper than its
-  input's by more than a picosecond, as it does for hold, since the split
-  stage after it repairs setup, and the tile's slew stage runs one round,
-  since the split stage takes the long link nets that a second round
-  would only size again.
-- The split stage runs three rounds, each on the round before's
-  database. Each round's route pushed link nets that its plan had not
-  taken over the limit: 13 pins after the first (worst 395.3 ps), 3
-  after the second, and one after the third.
-- A port skew stage after the split rounds swaps the leaf clock buffers
-  of late port registers to SLVT. Sign-off counts the scan chains' first
-  and last registers among the port registers, and the closure ECO's
-  balance, which leaves scan ports out, had left two chains' first
-  registers at 50.7 ps (SS) and 53.8 ps (FF) from the mean, which failed
-  the clocks check of the tile's sign-off of the layout of commit
-  `ea7dd4a`.
-
-Revision B's tile ECO names its cells apart from their nets and carries
-the combiner's overflow flag to the synchronizer through three BUFx4f
-repeaters.
+The tile's flow of this commit repairs the clock gates' test-enable nets
+in its clock tree stage at the global route's estimate. After the
+closure ECO it runs a slew stage of one sizing round, then three split
+rounds, each on the round before's database, which plan repeaters on
+nets over 95% of the slew limit and repair setup and then hold by their
+own extraction (the first round where setup at SS comes within 10 ps of
+a miss, the others where it misses), and then a port skew stage, which
+swaps the leaf clock buffers of late port registers to SLVT, the scan
+chains' first and last registers among them, until each arrives within
+44 ps of the mean. The run record gives the misses that each of these
+stages answers. Revision B's tile ECO names its cells apart from their
+nets and carries the combiner's overflow flag to the synchronizer
+through three BUFx4f repeaters.
 
 The layouts and figures of the release section below are release 1.0's,
-built from commit `bc25cba`, whose register file has all three faults,
-except where a row of the targets table names the run above.
+built from commit `bc25cba`, whose register file has none of the mends
+above, except where a row of the targets table names the run above.
 
 ## Release 1.0
 
